@@ -1,0 +1,132 @@
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+BUILD := build
+
+# KIT
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SC_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+MACRO_GDS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+SLOW_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+TYP_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+# The SRAMs are characterized at -55 C only, the nearest to the cells' -40 C.
+FAST_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export PDK_ROOT PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES RCX_RULES
+
+include tools/tools.mk
+-include flow/shimla_ref/rules.mk
+
+STAGE := flow/common/stage.sh
+COMMON_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+
+# SPLAT_BANK PARTITION
+SPLAT_BANK_DIR := $(BUILD)/splat_bank
+SPLAT_BANK_RTL ?= $(shell cat flow/splat_bank/rtl.f)
+SPLAT_BANK_SDC := constraints/splat_bank.sdc
+SPLAT_BANK_SHIFT_SDC := constraints/splat_bank_shift.sdc
+SPLAT_BANK_LEF := $(SPLAT_BANK_DIR)/abstract/splat_bank.lef
+SPLAT_BANK_LIB_SLOW := $(SPLAT_BANK_DIR)/abstract/splat_bank_slow.lib
+SPLAT_BANK_LIB_TYP := $(SPLAT_BANK_DIR)/abstract/splat_bank_typ.lib
+SPLAT_BANK_LIB_FAST := $(SPLAT_BANK_DIR)/abstract/splat_bank_fast.lib
+SPLAT_BANK_GDS := $(SPLAT_BANK_DIR)/final/splat_bank.gds
+SPLAT_BANK_DEF := $(SPLAT_BANK_DIR)/final/splat_bank.def
+
+keys = $(SPLAT_BANK_DIR)/keys
+logs = $(SPLAT_BANK_DIR)/logs
+splat_bank_env = env DESIGN_NAME=splat_bank \
+  RESULTS_DIR=$(SPLAT_BANK_DIR) REPORTS_DIR=$(SPLAT_BANK_DIR)/reports \
+  SDC_FILE=$(SPLAT_BANK_SDC) SHIFT_SDC_FILE=$(SPLAT_BANK_SHIFT_SDC) \
+  $(if $(PLANNED_CELL_AREA),PLANNED_CELL_AREA=$(PLANNED_CELL_AREA))
+
+.PHONY: all splat_bank synth floorplan scan place cts grt route final picture check test clean-splat_bank
+
+all: splat_bank
+splat_bank: final
+
+synth:
+	@mkdir -p $(SPLAT_BANK_DIR)/reports
+	@$(STAGE) $(keys)/synth.key "$(SPLAT_BANK_DIR)/1_synth.v" \
+	  "$(SPLAT_BANK_RTL) $(SPLAT_BANK_SDC) tools/synth.tcl" $(logs)/1_synth.log \
+	  $(splat_bank_env) RTL_FILES="$(SPLAT_BANK_RTL)" NETLIST=$(SPLAT_BANK_DIR)/1_synth.v \
+	  SYNTH_STAGES=$(SPLAT_BANK_DIR)/synth_stages $(SYNTHESIZE)
+
+floorplan: synth
+	@$(STAGE) $(keys)/floorplan.key "$(SPLAT_BANK_DIR)/2_floorplan.odb $(SPLAT_BANK_LEF)" \
+	  "$(keys)/synth.key flow/splat_bank/floorplan.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/2_floorplan.log \
+	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/1_synth.v OUTPUT=$(SPLAT_BANK_DIR)/2_floorplan.odb \
+	  ABSTRACT_LEF=$(SPLAT_BANK_LEF) $(ROUTER) flow/splat_bank/floorplan.tcl
+
+scan: floorplan
+	@$(STAGE) $(keys)/scan.key "$(SPLAT_BANK_DIR)/3_scan.odb" \
+	  "$(keys)/floorplan.key flow/splat_bank/scan.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/3_scan.log \
+	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/2_floorplan.odb OUTPUT=$(SPLAT_BANK_DIR)/3_scan.odb \
+	  $(ROUTER) flow/splat_bank/scan.tcl
+
+place: scan
+	@$(STAGE) $(keys)/place.key "$(SPLAT_BANK_DIR)/4_place.odb $(SPLAT_BANK_DIR)/4_place.def" \
+	  "$(keys)/scan.key flow/splat_bank/place.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/4_place.log \
+	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/3_scan.odb OUTPUT=$(SPLAT_BANK_DIR)/4_place.odb \
+	  $(ROUTER) flow/splat_bank/place.tcl
+
+cts: place
+	@$(STAGE) $(keys)/cts.key "$(SPLAT_BANK_DIR)/5_cts.odb" \
+	  "$(keys)/place.key flow/splat_bank/cts.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/5_cts.log \
+	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/4_place.odb OUTPUT=$(SPLAT_BANK_DIR)/5_cts.odb \
+	  $(ROUTER) flow/splat_bank/cts.tcl
+
+grt: cts
+	@$(STAGE) $(keys)/grt.key "$(SPLAT_BANK_DIR)/6_grt.odb" \
+	  "$(keys)/cts.key flow/splat_bank/grt.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/6_grt.log \
+	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/5_cts.odb OUTPUT=$(SPLAT_BANK_DIR)/6_grt.odb \
+	  $(ROUTER) flow/splat_bank/grt.tcl
+
+route: grt
+	@$(STAGE) $(keys)/route.key "$(SPLAT_BANK_DIR)/7_route.odb" \
+	  "$(keys)/grt.key flow/splat_bank/route.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/7_route.log \
+	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/6_grt.odb OUTPUT=$(SPLAT_BANK_DIR)/7_route.odb \
+	  $(ROUTER) flow/splat_bank/route.tcl
+
+# Layout, netlist and parasitics first, then one timing view a corner, each in a session of its own.
+final: route
+	@$(STAGE) $(keys)/final.key "$(SPLAT_BANK_DEF) $(SPLAT_BANK_DIR)/final/splat_bank.v $(SPLAT_BANK_DIR)/final/splat_bank.odb $(SPLAT_BANK_LEF)" \
+	  "$(keys)/route.key flow/splat_bank/final.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/8_final.log \
+	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/7_route.odb OUTPUT=$(SPLAT_BANK_DIR)/final/splat_bank.odb \
+	  ABSTRACT_LEF=$(SPLAT_BANK_LEF) $(ROUTER) flow/splat_bank/final.tcl
+	@$(STAGE) $(keys)/gds.key "$(SPLAT_BANK_GDS)" \
+	  "$(keys)/final.key flow/common/merge_gds.py" $(logs)/8_gds.log \
+	  $(MERGE_GDS) -rd def=$(SPLAT_BANK_DEF) -rd out=$(SPLAT_BANK_GDS) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(SC_GDS) $(MACRO_GDS)"
+	@for corner in slow typ fast; do \
+	  $(STAGE) $(keys)/views_$$corner.key "$(SPLAT_BANK_DIR)/abstract/splat_bank_$$corner.lib" \
+	    "$(keys)/final.key flow/splat_bank/views.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/8_views_$$corner.log \
+	    $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/final/splat_bank.odb CORNER=$$corner \
+	    $(ROUTER) flow/splat_bank/views.tcl || exit 1; \
+	done
+
+# KLayout merges the cells' and macros' GDS under the router's DEF.
+MERGE_GDS = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/merge_gds.py
+
+# Picture of the placed partition, from DEF, by OpenROAD's GUI without a display.
+picture: place
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui \
+	  <(printf 'set def %s\nset png %s\nsource flow/common/picture.tcl\n' \
+	    $(SPLAT_BANK_DIR)/4_place.def runs/splat_bank_placed.png) >$(logs)/picture.log 2>&1 || \
+	  (tail -20 $(logs)/picture.log; exit 1)
+
+# Floorplan and scan targets on the placed partition, with a wrong copy that must fail.
+check: place
+	$(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/4_place.odb $(ROUTER) flow/common/check_floorplan.tcl
+
+TEST_TARGETS += check
+test: $(TEST_TARGETS)
+
+clean-splat_bank:
+	rm -rf $(SPLAT_BANK_DIR)
