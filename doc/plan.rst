@@ -1,0 +1,508 @@
+Shimla-REF plan
+===============
+
+Shimla-REF is the drop-placement reference renderer of the inkjet inspection chip. It serves one head module of 4,096
+nozzles at 1,200 npi and renders, at 600 dpi, the image that the camera should see, so that the comparator can flag
+misdirected and missing drops. It runs at 155 MHz on IHP SG13G2 and is built as four identical splat-and-bank
+partitions (``splat_bank``) around a top level (``shimla_ref``) that holds the crossbar, the retire unit, the dot input
+and the APB block. What is seen at the block's ports and registers is specified in doc/interface.rst. This document
+holds the structure, the sizes and the budgets, with the arithmetic behind them.
+
+Rate
+----
+
+Camera pixels are 600 dpi and print lines 1,200 per inch, so two print lines make one camera row. At 60 m/min the
+press moves 1,000 mm/s, which is 1,000 / 25.4 x 1,200 = 47,244 print lines a second. Each line has 4,096 dots, so a
+full page asks for 193.5 million dots a second, or 193.5 / 155 = 1.248 dots a cycle. We design for 1.25.
+
+Units and pipeline
+------------------
+
+Partition ``splat_bank`` (four instances, ``u_part0`` to ``u_part3``) holds lane N and bank N, with N the partition
+index.
+
+* The lane takes the two nozzles of lane N from each beat (nozzles 8b+N and 8b+N+4), reads their shared nozzle table
+  word once a beat, forms position and phase, reads the profile entry (both profile macros at one address), scales
+  ``ROWS_PER_CYCLE`` footprint rows of four weights a cycle by the gain, aligns each row to a pair of 4-pixel words and
+  loads them into ``2*ROWS_PER_CYCLE`` request registers at the partition edge. At ``ROWS_PER_CYCLE = 4`` a lane takes
+  one dot a cycle. At 3 a dot takes two cycles (three rows, then one) and at 2 also two cycles. A lane moves to the
+  next dot only when every request register that the dot needs can be loaded at the same edge.
+* Four bank ports, one per accumulation macro. Each runs updates and clears on a 256x32 two-port macro, reading on
+  port A and writing on port B. The read data goes straight into a register beside the macro pins. The
+  forward-and-saturate loop compares the address with those of the two previous operations, takes the newer matching
+  sum or else the read data, adds four 8-bit pixels with saturation and registers the sum, all in one cycle. Two sums
+  are kept because the operation two cycles back writes at the edge at which the current one reads, and the macro's
+  read data for that case is not relied upon.
+* The configuration port reads and writes the tables from the configuration bus, only while the renderer is stopped.
+
+Top ``shimla_ref``:
+
+* ``dot_in`` holds an input register at the dot port and one FIFO a lane, so that lanes can drift apart by a few beats.
+  ``dot_ready`` is registered. The FIFO depth is 4 beats (see Throughput).
+* The crossbar has 32 input slots, one per request path, each beside its source partition's pins. A slot holds two
+  requests and presents a registered ready that means at least one entry will be free after this edge. An empty slot
+  hands its request to the arbiter in the cycle after it arrived, so it adds no stage. At the die centre one arbiter a
+  bank port grants the oldest dot first by the request's order tag, breaking ties round-robin, and the grant returns to
+  the slots in the same cycle. A 32-to-1 select a port feeds 16 output registers. Retire clears enter at the output
+  stage with priority.
+* ``retire`` tracks row progress, decides when a row is final, issues its 512 clears through the output stage, collects
+  the read data from the four partitions and sends it on the reference stream through an output FIFO.
+* ``apb`` is the APB slave in the ``pclk`` domain, a four-phase request and acknowledge handshake with held address and
+  data, and the register block and configuration bus in the core domain.
+
+A row ``r`` is final once every lane has passed print line ``min(2r+8, P)`` out of its request registers and no slot
+still holds a request of an earlier line. The lanes and the retire unit can then never meet on a word, because every
+update of the row is in the output stage or beyond when its clear enters, and the bank port forwards those updates
+into the clear. Line ``L`` is held at the dot port until rows 0 to ``ceil(L/2) - 5`` have been cleared, which is what
+lets row ``r + 8`` reuse the words of row ``r``. With four beats of lane drift these two rules cannot wait on each
+other.
+
+Without contention a request takes 6 cycles from the lane's request register (C0) to the macro write (C6), against the
+limit of 7. The seventh cycle is kept for a station on the centre-to-bank path if placed timing asks for one.
+
+Memories
+--------
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - use
+     - macro
+     - a partition
+     - clock pins
+     - size (um)
+   * - nozzle table
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - 1
+     - 784.48 x 118.78
+   * - profile table, low and high
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - 2
+     - 784.48 x 118.78
+   * - accumulation bank
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - 8
+     - 702.83 x 136.97
+
+That is 28 macros and 44 clock pins on the die. Every macro sits behind a wrapper (``sram_1p_256x64``,
+``sram_2p_256x32``) with the BIST inputs tied off and ``A_DLY`` and ``B_DLY`` tied to 1. Table writes use the macro's
+bit mask, so a 32-bit half word is written without a read. The profile table is the same in every partition and is
+written by broadcast.
+
+Levels, clocks, resets and modes
+--------------------------------
+
+.. list-table:: Levels and clocks
+   :header-rows: 1
+
+   * - item
+     - value
+   * - top level
+     - ``shimla_ref``
+   * - partition level
+     - ``splat_bank``, instances ``u_part0`` (SW, R0), ``u_part1`` (NW, MX), ``u_part2`` (SE, MY), ``u_part3`` (NE, R180)
+   * - core clock
+     - ``core_clk`` on ``clk``, 6.451 ns
+   * - APB clock
+     - ``apb_clk`` on ``pclk``, 20 ns, asynchronous to ``core_clk``
+   * - shift clocks
+     - both clocks at 40 ns from the tester
+   * - modes
+     - ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1)
+
+* Every reset is asserted asynchronously and released through a two-stage synchronizer (``reset_sync``) in its own
+  domain, one in each partition and one in each top domain. ``presetn`` also enters the core through a two-stage
+  synchronizer that asserts and releases synchronously, and that copy resets the core end of the handshake. The core's
+  capture registers for address, data and write strobe are reset by ``rst_n`` only, and the APB side's hold registers
+  are not reset, so a ``presetn`` that arrives in the middle of a write cannot change what the core writes.
+  ``test_mode`` bypasses every synchronizer.
+* The minimum reset length is 100 ns, derived in doc/interface.rst from the ``presetn`` chain through both domains
+  (85.9 ns).
+* Full scan with muxed scan flops. Each partition has two chains. The top has nine: chains 0 to 7 each carry one
+  partition chain (``u_partN.scan_in[j]`` is ``scan_in[2N+j]``) and a share of the top's core flops, and chain 8 holds
+  the APB domain. No chain mixes clocks or ends on a synchronizer's first stage. The RTL ties a partition's
+  ``scan_out`` to 0 and the flow stitches the chains.
+* Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``) sit on register groups with a common enable. ``scan_en``
+  opens them in shift.
+
+Cell count
+----------
+
+The requirements estimate about 24,000 cells a partition and 32,000 at the top. That stays our estimate and our
+size target, and ``ROWS_PER_CYCLE`` is set within 2 to 4 at the first synthesis to come nearest. The cell limits in
+the sign-off configuration (48,000 for ``splat_bank`` and 64,000 for ``shimla_ref``) are twice these estimates. They are
+the ceilings that the sign-off checks, not the size that we plan for.
+
+Partition area
+--------------
+
+The macro areas come from the kit's LEF files.
+
+* One 256x64 single-port macro is 784.48 x 118.78 = 93,181 um2, and three of them are 279,543 um2.
+* One 256x32 two-port macro is 702.83 x 136.97 = 96,267 um2, and four of them are 385,068 um2.
+* The seven macros take 664,611 um2.
+* 24,000 cells of about 18 um2 take 432,000 um2.
+
+At 62% utilization the partition needs (432,000 + 664,611) / 0.62 = 1,768,727 um2, about 1.77 mm2. We take
+1.22 x 1.45 mm (1.769 mm2), with the long edge as the pin edge.
+
+The macros stand in one column against the partition's outer edge. Their heights add to 3 x 118.78 + 4 x 136.97 =
+904.2 um, which leaves 546 um of the 1.45 mm edge for three logic channels between macro pairs, the halos and the
+lane's table end. The column is at most 784.5 um wide, so the lane and the bank port logic have a band of about
+1,220 - 785 - 20 (halo) = 415 um along the pin edge.
+
+The partition has 766 signal pins at ``ROWS_PER_CYCLE = 4`` (249 inputs, 517 outputs, see the table below). Spread
+along the 1.45 mm pin edge they take one pin every 1.9 um. The horizontal pin layers Metal3 and Metal5 both have a
+0.48 um track pitch, which gives about 8 tracks a pin.
+
+Die outline
+-----------
+
+The partitions stand in the four quadrants with their pin edges facing a vertical spine. The spine carries the
+crossbar slots along its length, the arbiters and output registers at the centre and APB at its south end. We start
+with a spine of 0.45 mm and set its final width at global route. The horizontal channel between north and south
+partitions is a plain channel of 40 um.
+
+* Width is 2 x 1.22 + 0.45 = 2.89 mm.
+* Height is 2 x 1.45 + 0.04 = 2.94 mm.
+
+The die is therefore about 2.89 x 2.94 mm, near-square. The top's 32,000 cells of about 18 um2 take 0.576 mm2, which
+is 44% of the spine's 0.45 x 2.94 = 1.32 mm2, so the spine has room for the crossbar's wiring and repeaters at its
+centre.
+
+Floorplan and clocking
+----------------------
+
+A partition in R0 has its pins on the east edge and its macros in a column on the west edge, in R0 and MX only,
+because the macros' signal pins are on Metal2 along one long edge and their Metal4 supply pins must be crossed by
+horizontal Metal5 straps. Macros face each other in pairs across logic channels that hold the read data registers and
+the bank port logic. The bank pairs lie nearest the partition's inner corner, the tables further away. The lane runs
+in a band along the pin edge, from the tables toward the inner corner. Pins spread along the whole edge beside the
+slots that they feed, and the ``bank_`` inputs lie nearest the inner corner. Every orientation at the top puts the
+inner corner at the die centre.
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1. The top routes signals up
+to TopMetal1 and adds TopMetal2 for power. The IR-drop limit of 3% is shared as 2.0% in a partition and 1.0% at the
+top, since the drops of the two levels add.
+
+The clock enters on the south edge. The top's tree runs up the spine to the four partition clock pins and to its own
+flops, with the delay that balances its own flops to the partitions' internal latency placed in the common trunk,
+ahead of the branch point, so that on-chip variation does not act on it twice. ``pclk`` and the scan pins also enter
+at the foot of the spine.
+
+Budgets
+-------
+
+Macro read path
+~~~~~~~~~~~~~~~
+
+The read data register sits at the macro pins with nothing between them. The figures are from the kit's Liberty
+files at the slow corner (1.08 V, 125 C), read at a clock slew of 0.19 ns and a load of 10 fF.
+
+.. list-table:: Macro read path at the slow corner
+   :header-rows: 1
+
+   * - item
+     - 256x32 two-port (ns)
+     - 256x64 single-port (ns)
+   * - clock to read data (worse of rise and fall)
+     - 5.345
+     - 5.240
+   * - with the 5% derate
+     - 5.612
+     - 5.502
+   * - scan flop setup (``sg13g2_sdfrbpq_1``, fast data slew)
+     - 0.34
+     - 0.34
+   * - setup uncertainty
+     - 0.20
+     - 0.20
+   * - total
+     - 6.152
+     - 6.042
+   * - slack against 6.451
+     - 0.30
+     - 0.41
+
+The margin is thin and depends on the macro clock slew and the read data load. At the table's largest slew and load
+(0.595 ns, 64 fF) the two-port macro needs 5.567 ns, or 5.845 ns with the derate, and the slack falls to 0.07 ns. The
+clock tree therefore keeps the slew at every macro clock pin below 0.2 ns, and each read data pin drives only its
+register. We plan no early clock on the macros, because it would spend the skew limit, which counts all 44 macro
+clock pins. The macro inputs need 0.97 to 1.09 ns of hold at the slow corner and 0.40 to 0.48 ns at the fast one, so
+their inputs get delay cells.
+
+Crossbar paths
+~~~~~~~~~~~~~~
+
+Each crossbar path that crosses the spine is budgeted for 1.5 mm of wire. With the kit's average signal wire
+(2.07 ohm/um and 0.173 fF/um) and ``sg13g2_buf_4`` repeaters every 600 um at the slow corner, a segment costs
+about 0.33 ns in the buffer (104 fF of wire plus the next input) and 0.5 x 1,242 ohm x 104 fF = 0.065 ns in the wire,
+so 1.5 mm costs about 1.0 ns.
+
+.. list-table:: Grant loop (slot head to slot state, one cycle)
+   :header-rows: 1
+
+   * - step
+     - ns
+   * - slot register clock to output
+     - 0.45
+   * - 1.5 mm to the centre
+     - 1.00
+   * - port decode
+     - 0.30
+   * - oldest-first selection among 32 heads, round-robin tie break
+     - 2.20
+   * - 1.5 mm back to the slot
+     - 1.00
+   * - slot pop and ready logic
+     - 0.40
+   * - scan flop setup
+     - 0.34
+   * - sum
+     - 5.69
+   * - with the 5% derate and 0.2 ns uncertainty
+     - 6.17
+   * - slack against 6.451
+     - 0.28
+
+The selection budget of 2.2 ns does not allow a tree of 7-bit wrapping comparisons over 32 heads in the loop (five
+levels of about 0.7 ns). The order information has to be reduced before the loop, for example to a small age class
+that each slot computes when its head changes.
+
+.. list-table:: Request data, slot to output register
+   :header-rows: 1
+
+   * - step
+     - ns
+   * - slot register clock to output, 1.5 mm to the centre, decode and selection (as above)
+     - 3.95
+   * - one-hot 32-to-1 select
+     - 0.80
+   * - scan flop setup
+     - 0.34
+   * - with the 5% derate and 0.2 ns uncertainty
+     - 5.54
+   * - slack against 6.451
+     - 0.91
+
+The centre-to-bank path (C2 to C3) takes the output register's clock to output (0.45 ns) and 1.5 mm (1.0 ns), which
+is 1.5 ns with the derate, well inside the 4.0 ns input budget of the ``bank_`` pins. The request path from the lane
+register (C0) to the slot (C1) is register to register beside the partition edge.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion delay is at most 5.1 ns from the block's clock pin to every flop and macro clock pin, across both levels,
+with a skew of at most 0.7 ns.
+
+* Inside a partition at most 2.3 ns, from its clock pin to its flops and macros.
+* From ``clk`` to a partition clock pin at most 2.8 ns.
+* So every sink lies within 2.8 + 2.3 = 5.1 ns.
+* The top's own flops are balanced to the same 5.1 ns target within the 0.7 ns skew, with the padding in the common
+  trunk.
+
+A partition's internal latency holds more wire than the top's padding does, and wire and gates scale differently
+between corners (about 0.65 against 0.44 from slow to fast), so the balance is checked at both corners in flat timing.
+
+The raster front end and the comparator are balanced to 5.1 ns as well. The stream ports are therefore timed against
+external clocks that arrive 5.1 ns after the clock pin at the slow corner, not against our own mean arrival, and we aim
+our tree close to 5.1 ns. If our tree arrived at 4.0 ns, a dot input that the front end launches at 5.1 ns would reach
+our pin at 8.0 ns and be captured at 4.0 + 6.451 = 10.45 ns, leaving 2.45 ns where a check from our own arrival counts
+3.55 ns. For hold, the external clocks take our tree's fast-corner latency, because the neighbours are built to the
+same figure. Flat timing repeats both checks with the measured trees.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The widths are those of ``rtl/splat_bank.sv`` at ``ROWS_PER_CYCLE = 4`` (8 request paths).
+
+.. list-table:: Partition ports of ``splat_bank``
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, released by the partition's own synchronizer
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - two scan chains
+   * - ``dot_valid``, ``dot_ready``
+     - in, out
+     - 1, 1
+     - lane's share of a beat offered and taken
+   * - ``dot_size``
+     - in
+     - 4
+     - bits 1:0 nozzle 8b+N (half 0), bits 3:2 nozzle 8b+N+4 (half 1)
+   * - ``req_valid``
+     - out
+     - 8
+     - request path k holds a request
+   * - ``req_port``
+     - out
+     - 32
+     - bank port 0 to 15, 4 bits a path
+   * - ``req_addr``
+     - out
+     - 64
+     - word address, 8 bits a path
+   * - ``req_data``
+     - out
+     - 256
+     - four scaled weights aligned to their pixels, 32 bits a path
+   * - ``req_tag``
+     - out
+     - 56
+     - dot order, beat number since START mod 64 and half, 7 bits a path
+   * - ``req_line``
+     - out
+     - 16
+     - print line mod 4, 2 bits a path
+   * - ``req_ready``
+     - in
+     - 8
+     - slot register, at least one entry free after this edge
+   * - ``bank_valid``, ``bank_clear``
+     - in
+     - 4, 4
+     - operation on macro m, clear (read, return, write 0) or update (saturating add)
+   * - ``bank_addr``
+     - in
+     - 32
+     - word address, 8 bits a macro
+   * - ``bank_data``
+     - in
+     - 128
+     - update data, 32 bits a macro
+   * - ``ret_valid``, ``ret_data``
+     - out
+     - 1, 32
+     - word before a clear, after forwarding, three cycles after the operation is sampled
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - 1, 1
+     - one-cycle table access and its direction
+   * - ``cfg_table``
+     - in
+     - 2
+     - 0 nozzle, 1 profile low (rows 0 and 1), 2 profile high (rows 2 and 3)
+   * - ``cfg_addr``, ``cfg_upper``
+     - in
+     - 8, 1
+     - macro word and half (0 bits 31:0, 1 bits 63:32)
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - read data, two cycles after the access
+   * - ``cfg_start``
+     - in
+     - 1
+     - one-cycle pulse at page start, clears the lane's counters
+   * - ``cfg_lines``
+     - in
+     - 16
+     - P, stable while a page runs
+   * - ``lane_lines``
+     - out
+     - 16
+     - print lines of the page whose requests have all left the request registers
+
+The port budgets below are a first set. They count from the mean clock arrival at the partition's own registers, so
+the partition's constraints give the outside clock a source latency equal to the partition's internal insertion delay.
+They will be derived again from the top's four placements and must hold in all of them.
+
+.. list-table:: First partition port budgets (maximum external delay)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - ns
+   * - ``bank_*``
+     - input
+     - 4.0
+   * - ``req_ready``
+     - input
+     - 1.5
+   * - ``dot_*``, ``cfg_*``
+     - input
+     - 2.5
+   * - ``req_*``
+     - output
+     - 1.5
+   * - ``dot_ready``
+     - output
+     - 2.5
+   * - ``ret_*``, ``cfg_r*``, ``lane_lines``
+     - output
+     - 4.0
+
+Every minimum delay is 0 for now. Hold across the partition edge at the fast corner follows from the balance of the
+two trees, so the minimum delays will come from flat timing at the fast corner, and the top adds the hold buffers that
+they ask for. ``rst_n`` enters the partition's reset synchronizer and is not timed as data. ``test_mode`` and
+``scan_en`` are constant in functional mode and timed at 40 ns in shift.
+
+Throughput
+----------
+
+The cycle model (``model/throughput.py``) follows the slots, arbiters, output registers, retire clears, row interlock,
+final-row rule and lane FIFOs as planned. On a full-coverage page at ``ROWS_PER_CYCLE = 4`` it gives 1.56 to 1.60 dots
+a cycle in the steady state and at least 1.54 over the worst print line, against the 1.25 required. The lane FIFO
+depth makes no difference between 4 and 8 beats, so we take 4. The full table and the command are in
+runs/throughput.rst.
+
+Model usage
+-----------
+
+The models are plain Python 3 with NumPy and need no build step.
+
+* ``model/render.py`` holds the bit-exact page model. ``render(nozzle_words, profile_entries, lines, dots)`` returns
+  the reference stream of one page.
+* ``python3 model/gen_case.py`` regenerates the testbench case in tests/cases/model byte for byte (seed 5, 6 print
+  lines, 12 dead nozzles). It also runs the page through the word alignment and bank mapping, one saturating word
+  update at a time, and stops if that disagrees with the pixel model.
+* ``python3 model/throughput.py --lines 256 --threads 4`` prints the throughput table.
+
+The case files are in ``$readmemh`` format, each with one comment line at the top.
+
+.. list-table:: Model case files
+   :header-rows: 1
+
+   * - file
+     - lines
+     - content
+   * - nozzle.hex
+     - 1,024 of 16 hex digits
+     - partition 0 words 0 to 255, then partitions 1, 2 and 3
+   * - profile.hex
+     - 256 of 32 hex digits
+     - profile entries 0 to 255, bits 127:0
+   * - lines.hex
+     - 1 of 4 hex digits
+     - P
+   * - dots.hex
+     - P x 512 of 4 hex digits
+     - the page's beats in order
+   * - expected.hex
+     - ceil(P/2) x 512 of 8 hex digits
+     - the reference stream in order
