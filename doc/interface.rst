@@ -409,4 +409,5 @@ Without contention a request takes 6 cycles from the lane's request register to 
 
 A lane takes at most one dot a cycle, so the block sustains at most one beat every two cycles (four dots a cycle), and
 its 16 bank ports, with up to eight words a dot, bound it near two dots a cycle. The block must sustain 1.25 dots a cycle on a full-coverage page with ``ref_ready`` held at
-1. The cycle model's figures are in runs/throughput.rst.
+1. The cycle model gives at least 1.54 dots a cycle over the worst print line at ``ROWS_PER_CYCLE = 4`` with zero,
+typical and extreme misdirection (runs/throughput.rst).
