@@ -1,0 +1,7 @@
+rtl/shimla_pkg.sv
+rtl/clock_gate.sv
+rtl/reset_sync.sv
+rtl/bit_sync.sv
+rtl/apb_slave.sv
+rtl/core_regs.sv
+tests/unit/apb_tb.sv
