@@ -19,13 +19,14 @@ TYP_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 FAST_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 export PDK_ROOT PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES RCX_RULES
 
 include tools/tools.mk
 -include flow/shimla_ref/rules.mk
 
 STAGE := flow/common/stage.sh
-COMMON_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+COMMON_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # SPLAT_BANK PARTITION
 SPLAT_BANK_DIR := $(BUILD)/splat_bank
@@ -85,40 +86,39 @@ cts: place
 grt: cts
 	@$(STAGE) $(keys)/grt.key "$(SPLAT_BANK_DIR)/6_grt.odb" \
 	  "$(keys)/cts.key flow/splat_bank/grt.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/6_grt.log \
-	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/5_cts.odb OUTPUT=$(SPLAT_BANK_DIR)/6_grt.odb \
+	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/5_cts.odb OUTPUT=$(SPLAT_BANK_DIR)/6_grt.odb CLOCK_TREE_BUILT=1 \
 	  $(ROUTER) flow/splat_bank/grt.tcl
 
 route: grt
 	@$(STAGE) $(keys)/route.key "$(SPLAT_BANK_DIR)/7_route.odb" \
 	  "$(keys)/grt.key flow/splat_bank/route.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/7_route.log \
-	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/6_grt.odb OUTPUT=$(SPLAT_BANK_DIR)/7_route.odb \
+	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/6_grt.odb OUTPUT=$(SPLAT_BANK_DIR)/7_route.odb CLOCK_TREE_BUILT=1 \
 	  $(ROUTER) flow/splat_bank/route.tcl
 
 # Layout, netlist and parasitics first, then one timing view a corner, each in a session of its own.
 final: route
 	@$(STAGE) $(keys)/final.key "$(SPLAT_BANK_DEF) $(SPLAT_BANK_DIR)/final/splat_bank.v $(SPLAT_BANK_DIR)/final/splat_bank.odb $(SPLAT_BANK_LEF)" \
 	  "$(keys)/route.key flow/splat_bank/final.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/8_final.log \
-	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/7_route.odb OUTPUT=$(SPLAT_BANK_DIR)/final/splat_bank.odb \
+	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/7_route.odb OUTPUT=$(SPLAT_BANK_DIR)/final/splat_bank.odb CLOCK_TREE_BUILT=1 \
 	  ABSTRACT_LEF=$(SPLAT_BANK_LEF) $(ROUTER) flow/splat_bank/final.tcl
 	@$(STAGE) $(keys)/gds.key "$(SPLAT_BANK_GDS)" \
 	  "$(keys)/final.key flow/common/merge_gds.py" $(logs)/8_gds.log \
-	  $(MERGE_GDS) -rd def=$(SPLAT_BANK_DEF) -rd out=$(SPLAT_BANK_GDS) \
+	  $(MERGE_GDS) -rd def_file=$(SPLAT_BANK_DEF) -rd out=$(SPLAT_BANK_GDS) -rd map_file=$(LAYER_MAP) \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(SC_GDS) $(MACRO_GDS)"
 	@for corner in slow typ fast; do \
 	  $(STAGE) $(keys)/views_$$corner.key "$(SPLAT_BANK_DIR)/abstract/splat_bank_$$corner.lib" \
 	    "$(keys)/final.key flow/splat_bank/views.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/8_views_$$corner.log \
-	    $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/final/splat_bank.odb CORNER=$$corner \
+	    $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/final/splat_bank.odb CORNER=$$corner ABSTRACT_LEF=$(SPLAT_BANK_LEF) \
 	    $(ROUTER) flow/splat_bank/views.tcl || exit 1; \
 	done
 
 # KLayout merges the cells' and macros' GDS under the router's DEF.
-MERGE_GDS = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/merge_gds.py
+MERGE_GDS = env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/merge_gds.py
 
 # Picture of the placed partition, from DEF, by OpenROAD's GUI without a display.
 picture: place
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui \
-	  <(printf 'set def %s\nset png %s\nsource flow/common/picture.tcl\n' \
-	    $(SPLAT_BANK_DIR)/4_place.def runs/splat_bank_placed.png) >$(logs)/picture.log 2>&1 || \
+	PICTURE_DEF=$(SPLAT_BANK_DIR)/4_place.def PICTURE=runs/splat_bank_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl >$(logs)/picture.log 2>&1 || \
 	  (tail -20 $(logs)/picture.log; exit 1)
 
 # Floorplan and scan targets on the placed partition, with a wrong copy that must fail.

@@ -37,16 +37,18 @@ if {[info exists ::env(PLANNED_CELL_AREA)]} {
 puts [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
 # OUTLINE
-# The height holds the macro column and its four channels; the width follows from 62% utilization.
-# The core origin lies on the sites, the rows (3.78 um) and both track pitches (0.48 and 0.42 um).
+# The core holds the cells and macros at 62% utilization, with the plan's height to width of 1.45 to 1.2: the
+# height serves the macro column and its channels, the east edge the pins. The core origin lies on the sites,
+# the rows (3.78 um) and both track pitches (0.48 and 0.42 um).
 set site_width 0.48
 set row_height 3.78
 set margin_x 10.08
 set margin_y 11.34
 set utilization 0.62
-set core_height [expr {ceil(1430.0 / $row_height) * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set aspect [expr {1.45 / 1.2}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(sqrt($core_area * $aspect) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_top [expr {$margin_y + $core_height}]

@@ -4,4 +4,11 @@ rtl/sram_2p_256x32.sv
 rtl/clock_gate.sv
 rtl/reset_sync.sv
 rtl/bit_sync.sv
+rtl/part_cfg.sv
+rtl/lane_fetch.sv
+rtl/lane_weight.sv
+rtl/lane_path.sv
+rtl/lane_requests.sv
+rtl/lane.sv
+rtl/bank_port.sv
 rtl/splat_bank.sv
