@@ -27,6 +27,7 @@ module sync_fifo #(
 
   localparam int STORE = DEPTH - 1;
   localparam int POINTER_W = (STORE > 1) ? $clog2(STORE) : 1;
+  localparam int SPAN = 1 << POINTER_W;            // store words padded to a power of two
 
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] write_pointer;
@@ -68,7 +69,11 @@ module sync_fifo #(
   end
 
   // STORE
-  logic [STORE*WIDTH-1:0] words;
+  logic [SPAN*WIDTH-1:0] words;
+
+  if (SPAN > STORE) begin : g_pad
+    assign words[SPAN*WIDTH-1:STORE*WIDTH] = '0;
+  end
 
   for (genvar i = 0; i < STORE; i++) begin : g_word
     logic enable;
