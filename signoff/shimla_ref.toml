@@ -1,0 +1,50 @@
+include = "signoff/shimla_ref.limits.toml"
+design = "designs/shimla_ref.json"
+patience = 3
+
+[files]
+synth = "build/shimla_ref/1_synth.v"
+def = "build/shimla_ref/final/shimla_ref.def"
+gds = "build/shimla_ref/final/shimla_ref.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/shimla_ref.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shimla_ref_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "splat_bank"
+lef = "build/splat_bank/abstract/splat_bank.lef"
+gds = "build/splat_bank/final/splat_bank.gds"
+lib = { slow = "build/splat_bank/abstract/splat_bank_slow.lib", typical = "build/splat_bank/abstract/splat_bank_typ.lib", fast = "build/splat_bank/abstract/splat_bank_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the nine chains stitched by location after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the partition's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan shift, so the tester drives the reset directly"

@@ -1,0 +1,44 @@
+include = "signoff/splat_bank.limits.toml"
+design = "designs/splat_bank.json"
+patience = 2
+
+[files]
+synth = "build/splat_bank/1_synth.v"
+def = "build/splat_bank/final/splat_bank.def"
+gds = "build/splat_bank/final/splat_bank.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/splat_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/splat_bank_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the two chains stitched by location after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the partition's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan shift, so the tester drives the reset directly"
