@@ -3,21 +3,22 @@ SHELL := /bin/bash
 BUILD := build
 
 # KIT
+# Sign-off reads the flow platform's copies of the kit's views where it has them, so the flow reads the same
+# files: the technology LEF differs from the kit's in its via rules and TopMetal1 pitch.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SC_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(2))
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-MACRO_GDS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
-SLOW_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-TYP_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                 $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef/$(macro).lef,$(KIT)/sg13g2_sram/lef/$(macro).lef))
+MACRO_GDS := $(foreach macro,$(MACROS),$(call view,gds/$(macro).gds,$(KIT)/sg13g2_sram/gds/$(macro).gds))
+macro_libs = $(foreach macro,$(MACROS),$(call view,lib/$(macro)_$(1).lib,$(KIT)/sg13g2_sram/lib/$(macro)_$(1).lib))
+SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call macro_libs,slow_1p08V_125C)
+TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_libs,typ_1p20V_25C)
 # The SRAMs are characterized at -55 C only, the nearest to the cells' -40 C.
-FAST_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call macro_libs,fast_1p32V_m55C)
 RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 export PDK_ROOT PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES RCX_RULES
@@ -97,7 +98,7 @@ route: grt
 
 # Layout, netlist and parasitics first, then one timing view a corner, each in a session of its own.
 final: route
-	@$(STAGE) $(keys)/final.key "$(SPLAT_BANK_DEF) $(SPLAT_BANK_DIR)/final/splat_bank.v $(SPLAT_BANK_DIR)/final/splat_bank.odb $(SPLAT_BANK_LEF)" \
+	@$(STAGE) $(keys)/final.key "$(SPLAT_BANK_DEF) $(SPLAT_BANK_DIR)/final/splat_bank.v $(SPLAT_BANK_DIR)/final/splat_bank.spef $(SPLAT_BANK_DIR)/final/splat_bank.odb $(SPLAT_BANK_LEF)" \
 	  "$(keys)/route.key flow/splat_bank/final.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/8_final.log \
 	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/7_route.odb OUTPUT=$(SPLAT_BANK_DIR)/final/splat_bank.odb CLOCK_TREE_BUILT=1 \
 	  ABSTRACT_LEF=$(SPLAT_BANK_LEF) $(ROUTER) flow/splat_bank/final.tcl

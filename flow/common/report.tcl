@@ -10,3 +10,13 @@ proc report_stage {stage} {
   puts "$stage setup: worst [sta::format_time [sta::worst_slack_cmd max] 3] ns, total [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
   puts "$stage hold: worst [sta::format_time [sta::worst_slack_cmd min] 3] ns, total [sta::format_time [sta::total_negative_slack_cmd min] 3] ns"
 }
+
+# Extracted parasitics for every corner. The extraction alone left the corners' wires unannotated in a fresh
+# session (0 fF on clk against 54 fF in its SPEF), so they go through a SPEF file.
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}

@@ -7,11 +7,10 @@ write_def $final/splat_bank.def
 write_verilog -remove_cells {sg13g2_fill_*} $final/splat_bank.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $final/splat_bank_power.v
 
-# PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/splat_bank.spef
-report_stage 8_final
-
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 write_db $::env(OUTPUT)
+
+# PARASITICS
+extract_for_timing $final/splat_bank.spef
+report_stage 8_final

@@ -21,6 +21,6 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/7_route_antenna.rpt] > 0} {
 }
 
 # REPORTS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_stage 7_route
 write_db $::env(OUTPUT)
+extract_for_timing $::env(RESULTS_DIR)/7_route.spef
+report_stage 7_route

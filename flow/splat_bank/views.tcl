@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 set ::sdc_without_drivers 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source flow/common/report.tcl
+extract_for_timing [file join [file dirname $::env(ABSTRACT_LEF)] splat_bank_$corner.spef]
 write_timing_model -library_name splat_bank_$corner \
   [file join [file dirname $::env(ABSTRACT_LEF)] splat_bank_$corner.lib]
