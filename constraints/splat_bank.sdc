@@ -71,8 +71,9 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN
-# The chains only shift in shift mode, where their ports are timed. Here scan_out carries the last register's
-# value to a port that nothing reads.
-set_false_path -to [get_ports scan_out*]
+# The chains shift only in shift mode, but their ports keep the slow budget here too, so that every port is
+# timed in every mode.
 set_input_delay {*}$outside -max 4.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

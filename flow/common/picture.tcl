@@ -6,4 +6,4 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins only: the grid and the wires would hide the placement.
-save_image -width 600 -display_option {Layers/* false} $::env(PICTURE)
+save_image -width 480 -display_option {Layers/* false} $::env(PICTURE)
