@@ -218,7 +218,9 @@ proc check_chains {block} {
     if {$out_net eq "NULL" || ![reaches_port $out_net [lindex $members end]]} {
       lappend failures "chain $chain does not end at scan_out\[$chain\]"
     }
-    if {[dict size $roots] != 1} {
+    if {[llength $members] == 0} {
+      lappend failures "chain $chain holds no register"
+    } elseif {[dict size $roots] != 1} {
       lappend failures "chain $chain mixes clocks: [dict keys $roots]"
     }
     if {[llength $members] && [string match {*sync*stages*0*} [[lindex $members end] getName]]} {
