@@ -1,0 +1,77 @@
+# SIMULATION CHECKS
+SIMULATE ?= poppy sim
+SIM_THREADS := --threads 2 --build-threads 2
+SIM_TWO_STATE = --two-state=random:$(1) --two-state-module shimla_ref
+CHECKS_DIR := $(BUILD)/checks
+RANDOM_START_SEEDS := 1 2 3
+
+# The macro models need FUNCTIONAL, because their timed form takes its inputs from the specify block.
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := +define+FUNCTIONAL -nospecify \
+  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  -v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# A run passes on exit 0 with its pass line in the log, and fails on anything else.
+# $(1) log, $(2) pass line, $(3) file list, $(4) top, $(5) more options
+sim_check = mkdir -p $(dir $(1)) && \
+  { $(SIMULATE) $(SIM_THREADS) $(SIM_MODELS) -f $(3) --top $(4) --seed 1 $(5) >$(1) 2>&1; echo "exit $$?" >>$(1); } ; \
+  grep -v 'has no time unit' $(1) | tail -n 40 ; \
+  grep -q '^exit 0$$' $(1) && grep -q '^$(2)$$' $(1)
+
+# A planted fault must make the run fail with its own message.
+# $(1) log, $(2) pass line, $(3) file list, $(4) top, $(5) more options, $(6) expected message
+sim_fault = mkdir -p $(dir $(1)) && \
+  { $(SIMULATE) $(SIM_THREADS) $(SIM_MODELS) -f $(3) --top $(4) --seed 1 $(5) >$(1) 2>&1; echo "exit $$?" >>$(1); } ; \
+  if grep -q '^exit 0$$' $(1) && grep -q '^$(2)$$' $(1); then echo "FAULT NOT CAUGHT: $(1)"; exit 1; fi ; \
+  if ! grep -q '$(6)' $(1); then echo "FAULT CAUGHT FOR ANOTHER REASON, no '$(6)' in $(1)"; exit 1; fi ; \
+  echo "fault caught: $(6)"
+
+# Copy of the RTL and a file list that reads it, for one fault.
+# $(1) fault folder, $(2) file list
+fault_copy = rm -rf $(1) && mkdir -p $(1)/rtl && cp rtl/*.sv $(1)/rtl/ && \
+  sed 's|^rtl/|$(1)/rtl/|' $(2) >$(1)/files.f
+fault_planted = if cmp -s rtl/$(2) $(1)/rtl/$(2); then echo "FAULT NOT PLANTED in $(1)/rtl/$(2)"; exit 1; fi
+
+.PHONY: check-latency check-xprop check-random-start check-faults-sim checks-sim
+
+check-latency:
+	@$(call sim_check,$(CHECKS_DIR)/latency/latency.log,LATENCY PASS,tests/latency/latency.f,latency_tb,)
+
+check-xprop:
+	@$(call sim_check,$(CHECKS_DIR)/xprop/xprop.log,XPROP PASS,tests/xprop/xprop.f,xprop_tb,)
+
+# Every seed runs, and the target fails if any of them failed.
+check-random-start:
+	@failed=0; for seed in $(RANDOM_START_SEEDS); do \
+	  echo "random start seed $$seed"; \
+	  ( $(call sim_check,$(CHECKS_DIR)/random_start/seed_$$seed.log,BENCH PASS,tests/random_start/shimla_ref_tb.f,shimla_ref_tb,$(call SIM_TWO_STATE,$$seed) +test=reset_both +seed=$$seed) ) || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "RANDOM START FAIL"; exit 1; fi; echo "RANDOM START PASS"
+
+FAULTS_DIR := $(CHECKS_DIR)/faults
+
+check-faults-sim:
+	@echo "fault: bank macro writes two cycles late"
+	@$(call fault_copy,$(FAULTS_DIR)/late_write,tests/latency/latency.f) && \
+	  patch -s $(FAULTS_DIR)/late_write/rtl/sram_2p_256x32.sv tests/latency/late_write.patch && \
+	  $(call fault_planted,$(FAULTS_DIR)/late_write,sram_2p_256x32.sv) && \
+	  $(call sim_fault,$(FAULTS_DIR)/late_write/run.log,LATENCY PASS,$(FAULTS_DIR)/late_write/files.f,latency_tb,,FIGURE latency_cycles 8)
+	@echo "fault: no dot reaches bank 3"
+	@$(call sim_fault,$(FAULTS_DIR)/omit_bank/run.log,LATENCY PASS,tests/latency/latency.f,latency_tb,+omit_bank=3,4 of 16 bank ports never exercised)
+	@echo "fault: dot input state left without reset"
+	@$(call fault_copy,$(FAULTS_DIR)/unreset_accepting,tests/xprop/xprop.f) && \
+	  sed -i '/if (!rst_n) begin/,/end else begin/{/accepting <= 1.b0;/d}' $(FAULTS_DIR)/unreset_accepting/rtl/dot_in.sv && \
+	  $(call fault_planted,$(FAULTS_DIR)/unreset_accepting,dot_in.sv) && \
+	  $(call sim_fault,$(FAULTS_DIR)/unreset_accepting/run.log,XPROP PASS,$(FAULTS_DIR)/unreset_accepting/files.f,xprop_tb,,: dot_ready is x)
+	@echo "fault: LINES register left without reset, random start"
+	@$(call fault_copy,$(FAULTS_DIR)/unreset_lines,tests/random_start/shimla_ref_tb.f) && \
+	  sed -i '/if (!rst_n) begin/,/end else begin/{/page_lines <= .0;/d}' $(FAULTS_DIR)/unreset_lines/rtl/core_regs.sv && \
+	  $(call fault_planted,$(FAULTS_DIR)/unreset_lines,core_regs.sv) && \
+	  $(call sim_fault,$(FAULTS_DIR)/unreset_lines/run.log,BENCH PASS,$(FAULTS_DIR)/unreset_lines/files.f,shimla_ref_tb,$(call SIM_TWO_STATE,1) +test=reset_both +seed=1,LINES after both resets)
+	@echo "every planted fault was caught"
+
+checks-sim: check-latency check-xprop check-random-start check-faults-sim
