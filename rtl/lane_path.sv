@@ -1,7 +1,9 @@
 // One request path of the lane: a request register with one entry behind it.
 module lane_path
   import shimla_pkg::*;
-(
+#(
+  parameter bit SECOND_WORD = 1'b0   // the word of group g+1, whose last pixel no weight reaches
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -28,7 +30,8 @@ module lane_path
   output logic [3:0]            lines_held   // one bit a line tag
 );
 
-  localparam int ENTRY_W = PORT_W + ADDR_W + WORD_W + TAG_W + LINE_TAG_W;
+  localparam int DATA_W = SECOND_WORD ? WORD_W - 8 : WORD_W;
+  localparam int ENTRY_W = PORT_W + ADDR_W + DATA_W + TAG_W + LINE_TAG_W;
 
   logic               spare_valid;
   logic [ENTRY_W-1:0] spare_entry;
@@ -40,7 +43,7 @@ module lane_path
   logic               spare_load;
   logic               spare_valid_next;
 
-  assign load_entry = {load_port, load_addr, load_data, load_tag, load_line};
+  assign load_entry = {load_port, load_addr, load_data[DATA_W-1:0], load_tag, load_line};
   assign drain = req_valid && req_ready;
   assign head_free = !req_valid || drain;
   assign head_load = head_free && (spare_valid || load);
@@ -73,7 +76,14 @@ module lane_path
     head_entry <= spare_valid ? spare_entry : load_entry;
   end
 
-  assign {req_port, req_addr, req_data, req_tag, req_line} = head_entry;
+  assign {req_port, req_addr, req_data[DATA_W-1:0], req_tag, req_line} = head_entry;
+
+  if (SECOND_WORD) begin : g_second_word
+    logic [WORD_W-1:DATA_W] unused_load_byte;
+
+    assign unused_load_byte = load_data[WORD_W-1:DATA_W];
+    assign req_data[WORD_W-1:DATA_W] = '0;
+  end
 
   // SPARE REGISTER
   logic spare_clk;

@@ -73,7 +73,9 @@ module lane_requests
   assign load = advance && scaled_valid ? scaled_need : '0;
 
   for (genvar k = 0; k < PATHS; k++) begin : g_path
-    lane_path u_path (
+    lane_path #(
+      .SECOND_WORD (k % 2 == 1)
+    ) u_path (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),

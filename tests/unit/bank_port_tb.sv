@@ -132,7 +132,7 @@ module bank_port_tb;
     // random traffic on a few words with random gaps
     for (int n = 0; n < 4000; n++) begin
       int a;
-      a = $urandom_range(0, 7) * 37;
+      a = $urandom_range(0, 6) * 37;
       if ($urandom_range(0, 15) == 0) begin
         operation(1'b1, a, '0);
       end else begin

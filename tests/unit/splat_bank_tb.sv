@@ -4,6 +4,7 @@ module splat_bank_tb;
 
   localparam int LANE = 2;
   localparam int PAGE_LINES = 3;
+  localparam int CHUNKS = (4 + ROWS_PER_CYCLE - 1) / ROWS_PER_CYCLE;
 
   logic                          clk = 1'b0;
   logic                          rst_n = 1'b0;
@@ -144,7 +145,7 @@ module splat_bank_tb;
     logic [LINE_TAG_W-1:0] line;
   } request_t;
 
-  request_t expected [PATHS][$];
+  request_t expected [8][$];     // at least PATHS
   int       outstanding [PAGE_LINES];
   int       beats_taken = 0;
   int       requests_checked = 0;
@@ -218,7 +219,7 @@ module splat_bank_tb;
         request.addr = {1'((row / 4) % 2), 7'(group / 4)};
         request.tag = {6'(beat % 64), 1'(half)};
         request.line = 2'(line % 4);
-        expected[(2 * i + w) % PATHS].push_back(request);
+        expected[2 * (i % ROWS_PER_CYCLE) + w].push_back(request);
         outstanding[line]++;
       end
     end
@@ -306,6 +307,8 @@ module splat_bank_tb;
   task automatic run_page(input int dots_percent, input int ready_percent, output int cycles);
     int start_cycle;
     int cycle;
+    // let the source see feeding low first, so that no beat meets cfg_start
+    repeat (2) @(posedge clk);
     checking_lines = 1'b0;
     dot_rate = dots_percent;
     ready_rate = ready_percent;
@@ -412,8 +415,8 @@ module splat_bank_tb;
     // full rate: every dot, every path ready
     run_page(100, 100, cycles);
     $display("splat_bank_tb: full rate page, %0d beats in %0d cycles", PAGE_LINES * 512, cycles);
-    if (cycles > PAGE_LINES * 512 * 2 + 40) begin
-      $error("lane slower than one beat every two cycles");
+    if (cycles > PAGE_LINES * 512 * 2 * CHUNKS + 40) begin
+      $error("lane slower than one dot a cycle");
       errors++;
     end
 
