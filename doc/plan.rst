@@ -427,6 +427,10 @@ The widths are those of ``rtl/splat_bank.sv`` at ``ROWS_PER_CYCLE = 4`` (8 reque
      - out
      - 16
      - print lines of the page whose requests have all left the request registers
+   * - ``lane_index``
+     - in
+     - 2
+     - N of ``u_partN``, tied at the top, so that the four copies stay one hardened block
 
 The port budgets below are a first set. They count from the mean clock arrival at the partition's own registers, so
 the partition's constraints give the outside clock a source latency equal to the partition's internal insertion delay.

@@ -15,7 +15,6 @@ module part_cfg
   input  logic [31:0]       cfg_wdata,
   output logic              cfg_rvalid,
   output logic [31:0]       cfg_rdata,
-  output logic [1:0]        lane_index,
 
   // LANE READS
   input  logic              nozzle_read_next,
@@ -47,9 +46,6 @@ module part_cfg
   input  logic [63:0]       profile_low_read_data,
   input  logic [63:0]       profile_high_read_data
 );
-
-  // Table code 3 holds the lane index, which the top writes into each partition after reset.
-  localparam logic [1:0] TABLE_LANE_INDEX = 2'd3;
 
   // ACCESS DECODE
   logic cfg_nozzle;
@@ -135,15 +131,6 @@ module part_cfg
   assign table_write_data = {write_half, write_half};
   assign table_write_mask = {{32{mask_upper}}, {32{mask_lower}}};
 
-  // LANE INDEX
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_index <= 2'd0;
-    end else if (cfg_valid && cfg_write && cfg_table == TABLE_LANE_INDEX) begin
-      lane_index <= cfg_wdata[1:0];
-    end
-  end
-
   // READ PIPELINE
   logic       access_read;
   logic [1:0] access_table;
@@ -219,7 +206,7 @@ module part_cfg
       TABLE_NOZZLE: cfg_rdata = return_upper ? nozzle_word[63:32] : nozzle_word[31:0];
       TABLE_PROFILE_LOW: cfg_rdata = return_upper ? profile_word[63:32] : profile_word[31:0];
       TABLE_PROFILE_HIGH: cfg_rdata = return_upper ? profile_word[127:96] : profile_word[95:64];
-      default: cfg_rdata = {30'd0, lane_index};
+      default: cfg_rdata = 32'd0;
     endcase
   end
 

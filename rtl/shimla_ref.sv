@@ -163,7 +163,8 @@ module shimla_ref
     .cfg_rdata  (cfg_rdata[32*0 +: 32]),
     .cfg_start  (page_start),
     .cfg_lines  (page_lines),
-    .lane_lines (lane_lines[0 +: LINES_W])
+    .lane_lines (lane_lines[0 +: LINES_W]),
+    .lane_index (2'd0)
   );
 
   splat_bank u_part1 (
@@ -199,7 +200,8 @@ module shimla_ref
     .cfg_rdata  (cfg_rdata[32*1 +: 32]),
     .cfg_start  (page_start),
     .cfg_lines  (page_lines),
-    .lane_lines (lane_lines[LINES_W +: LINES_W])
+    .lane_lines (lane_lines[LINES_W +: LINES_W]),
+    .lane_index (2'd1)
   );
 
   splat_bank u_part2 (
@@ -235,7 +237,8 @@ module shimla_ref
     .cfg_rdata  (cfg_rdata[32*2 +: 32]),
     .cfg_start  (page_start),
     .cfg_lines  (page_lines),
-    .lane_lines (lane_lines[2*LINES_W +: LINES_W])
+    .lane_lines (lane_lines[2*LINES_W +: LINES_W]),
+    .lane_index (2'd2)
   );
 
   splat_bank u_part3 (
@@ -271,7 +274,8 @@ module shimla_ref
     .cfg_rdata  (cfg_rdata[32*3 +: 32]),
     .cfg_start  (page_start),
     .cfg_lines  (page_lines),
-    .lane_lines (lane_lines[3*LINES_W +: LINES_W])
+    .lane_lines (lane_lines[3*LINES_W +: LINES_W]),
+    .lane_index (2'd3)
   );
 
   assign scan_out[8] = 1'b0;

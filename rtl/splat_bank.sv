@@ -46,7 +46,8 @@ module splat_bank
   input  logic [LINES_W-1:0]            cfg_lines,
 
   // ROW PROGRESS
-  output logic [LINES_W-1:0]            lane_lines
+  output logic [LINES_W-1:0]            lane_lines,
+  input  logic [1:0]                    lane_index     // tied at the top: N of u_partN
 );
 
   // RESET
@@ -76,7 +77,6 @@ module splat_bank
   logic              profile_capture;
   logic [63:0]       nozzle_word;
   logic [127:0]      profile_word;
-  logic [1:0]        lane_index;
 
   logic              nozzle_enable;
   logic              nozzle_write;
@@ -107,7 +107,6 @@ module splat_bank
     .cfg_wdata              (cfg_wdata),
     .cfg_rvalid             (cfg_rvalid),
     .cfg_rdata              (cfg_rdata),
-    .lane_index             (lane_index),
     .nozzle_read_next       (nozzle_read_next),
     .nozzle_address_next    (nozzle_address_next),
     .nozzle_address_load    (nozzle_address_load),

@@ -70,7 +70,8 @@ module splat_bank_tb;
     .cfg_rdata  (cfg_rdata),
     .cfg_start  (cfg_start),
     .cfg_lines  (cfg_lines),
-    .lane_lines (lane_lines)
+    .lane_lines (lane_lines),
+    .lane_index (2'(LANE))
   );
 
   always #3 clk = ~clk;
@@ -125,7 +126,6 @@ module splat_bank_tb;
       cfg_access(1'b1, TABLE_PROFILE_HIGH, e, 1'b0, profile_entry[e][95:64]);
       cfg_access(1'b1, TABLE_PROFILE_HIGH, e, 1'b1, profile_entry[e][127:96]);
     end
-    cfg_access(1'b1, 2'd3, 0, 1'b0, LANE);
   endtask
 
   task automatic check_read(input logic [1:0] table_code, input int addr, input logic upper, input logic [31:0] want);
@@ -410,7 +410,7 @@ module splat_bank_tb;
     check_read(TABLE_PROFILE_LOW, 100, 1'b1, profile_entry[100][63:32]);
     check_read(TABLE_PROFILE_HIGH, 191, 1'b0, profile_entry[191][95:64]);
     check_read(TABLE_PROFILE_HIGH, 5, 1'b1, profile_entry[5][127:96]);
-    check_read(2'd3, 0, 1'b0, LANE);
+    check_read(2'd3, 0, 1'b0, 32'd0);
 
     // full rate: every dot, every path ready
     run_page(100, 100, cycles);
