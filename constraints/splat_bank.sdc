@@ -64,6 +64,12 @@ set_output_delay {*}$outside -min 0.0 $config_outputs
 set_output_delay {*}$outside -max 4.0 [get_ports lane_lines*]
 set_output_delay {*}$outside -min 0.0 [get_ports lane_lines*]
 
+# LANE INDEX
+# The top ties lane_index to the partition's number, so it never switches; it keeps the slow budget so that
+# every input is timed.
+set_input_delay {*}$outside -max 4.0 [get_ports lane_index*]
+set_input_delay {*}$outside -min 0.0 [get_ports lane_index*]
+
 # RESET
 # rst_n is asserted asynchronously and released through the partition's reset synchronizer, so it has no
 # clocked budget. The bound keeps its wire short; hold has no meaning for it.

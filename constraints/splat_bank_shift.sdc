@@ -33,7 +33,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
 # They keep their functional budgets, so that the same top serves both modes.
-set data_inputs [get_ports {bank_* req_ready* dot_valid dot_size* cfg_valid cfg_write cfg_table* cfg_addr* cfg_upper cfg_wdata* cfg_start cfg_lines*}]
+set data_inputs [get_ports {bank_* req_ready* dot_valid dot_size* cfg_valid cfg_write cfg_table* cfg_addr* cfg_upper cfg_wdata* cfg_start cfg_lines* lane_index*}]
 set_input_delay {*}$outside -max 4.0 $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set data_outputs [get_ports {req_valid* req_port* req_addr* req_data* req_tag* req_line* ret_* dot_ready cfg_rvalid cfg_rdata* lane_lines*}]

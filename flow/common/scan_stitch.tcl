@@ -107,6 +107,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
-  $scan_out connect $net
+
+  # Every port that switches gets a buffer of its own.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm X] connect $port_net
+  $scan_out connect $port_net
   puts "scan chain $chain: [llength $members] registers, [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }

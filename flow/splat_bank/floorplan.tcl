@@ -117,7 +117,7 @@ cut_rows -halo_width_x $keepout -halo_width_y $keepout
 # PINS
 # Every pin is on the east edge, in Metal3, spread along its whole length in the order of the request paths.
 # From the inner corner (north): bank operations, retire data, request paths 0 to 7 each with its ready,
-# then dot stream, configuration and row progress. Clock, reset and test pins sit at the middle of the edge,
+# then dot stream, configuration, row progress and the lane index that the top ties. Clock, reset and test pins sit at the middle of the edge,
 # the centre of the clock sinks, which span the full height in the macro column and the channels; that gives
 # the shortest tree inside and the same wire from the die centre to every quadrant's partition.
 proc bus_bits {block base} {
@@ -167,7 +167,7 @@ foreach base {cfg_start cfg_lines cfg_valid cfg_write cfg_table cfg_addr cfg_upp
   lappend config {*}[bus_bits $block $base]
 }
 lappend groups $config
-lappend groups [bus_bits $block lane_lines]
+lappend groups [concat [bus_bits $block lane_lines] [bus_bits $block lane_index]]
 
 set placed [concat {*}$groups]
 if {[llength [lsort -unique $placed]] != [llength [$block getBTerms]]} {
