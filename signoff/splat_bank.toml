@@ -16,6 +16,98 @@ sdc = ["constraints/splat_bank.sdc"]
 name = "shift"
 sdc = ["constraints/splat_bank_shift.sdc"]
 
+# PORT BUDGETS
+# The partition's budgets are its own (first set, the plan's partition port table); the top's four
+# placements hold them. In shift the data ports keep a 4 ns budget and the chains 10 ns.
+[[timing.port]]
+name = "bank_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "req_ready*"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+output_ns = [0.0, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "dot_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_r*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
