@@ -1,0 +1,75 @@
+source flow/common/open.tcl
+set_thread_count 4
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+source flow/shimla_ref/regions.tcl
+
+# The clock gates stay as the RTL instantiates them.
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set_dont_touch $clock_gates
+
+# PLAIN CHANNEL
+# Legalization can push logic out of the crowded centre into the channel rows beside the spine. The stream
+# buffers stay where they are, and a blockage over the channel sends the rest back into the spine.
+proc clear_channel {block boxes} {
+  set held {}
+  set blockages {}
+  foreach box $boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 && [regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+    lappend blockages [create_blockage -region $box]
+  }
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# FIRST PLACEMENT
+# A quick placement that only orders the scan chains.
+global_placement -skip_io -density 0.6
+source flow/shimla_ref/scan_stitch.tcl
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+global_placement -incremental -timing_driven -density 0.6
+run_hook place
+
+# REPAIR
+estimate_parasitics -placement
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_design
+detailed_placement
+clear_channel $block $channel_boxes
+
+# Timing is repaired on legal places, so that legalization moves only the cells that the repair adds or sizes.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+clear_channel $block $channel_boxes
+
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 5_place
+source flow/shimla_ref/report_paths.tcl
+
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def

@@ -1,0 +1,84 @@
+# SHIMLA_REF TOP
+# The partitions enter as their abstract and, once written, their timing views; until then they are black boxes.
+SHIMLA_REF_DIR := $(BUILD)/shimla_ref
+SHIMLA_REF_RTL ?= $(shell cat flow/shimla_ref/rtl.f)
+SHIMLA_REF_SDC := constraints/shimla_ref.sdc
+SHIMLA_REF_SHIFT_SDC := constraints/shimla_ref_shift.sdc
+SHIMLA_REF_PARTITION_LEF ?= $(BUILD)/splat_bank/abstract/splat_bank.lef
+SHIMLA_REF_PARTITION_SLOW ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_slow.lib)
+SHIMLA_REF_PARTITION_FAST ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_fast.lib)
+SHIMLA_REF_SCRIPTS := flow/common/open.tcl flow/common/report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+SHIMLA_REF_SPINE ?= 600
+
+# The spine width is set at global route; changing it reruns the floorplan.
+shimla_ref_keys = $(SHIMLA_REF_DIR)/keys
+shimla_ref_logs = $(SHIMLA_REF_DIR)/logs
+shimla_ref_env = env DESIGN_NAME=shimla_ref \
+  RESULTS_DIR=$(SHIMLA_REF_DIR) REPORTS_DIR=$(SHIMLA_REF_DIR)/reports \
+  SDC_FILE=$(SHIMLA_REF_SDC) SHIFT_SDC_FILE=$(SHIMLA_REF_SHIFT_SDC) \
+  MACRO_LEFS="$(SHIMLA_REF_PARTITION_LEF)" \
+  SLOW_LIB_FILES="$(filter %stdcell_slow_1p08V_125C.lib,$(SLOW_LIB_FILES)) $(SHIMLA_REF_PARTITION_SLOW)" \
+  FAST_LIB_FILES="$(filter %stdcell_fast_1p32V_m40C.lib,$(FAST_LIB_FILES)) $(SHIMLA_REF_PARTITION_FAST)" \
+  SPINE_WIDTH=$(SHIMLA_REF_SPINE)
+shimla_ref_views = $(SHIMLA_REF_PARTITION_LEF) $(SHIMLA_REF_PARTITION_SLOW) $(SHIMLA_REF_PARTITION_FAST)
+
+.PHONY: shimla_ref shimla_ref-synth shimla_ref-floorplan shimla_ref-scan shimla_ref-power shimla_ref-place \
+  shimla_ref-channel shimla_ref-picture shimla_ref-grt clean-shimla_ref
+
+shimla_ref: shimla_ref-channel shimla_ref-picture
+
+shimla_ref-synth:
+	@mkdir -p $(SHIMLA_REF_DIR)/reports
+	@$(STAGE) $(shimla_ref_keys)/synth.key "$(SHIMLA_REF_DIR)/1_synth.v" \
+	  "$(SHIMLA_REF_RTL) $(SHIMLA_REF_SDC) tools/synth.tcl" $(shimla_ref_logs)/1_synth.log \
+	  $(shimla_ref_env) RTL_FILES="$(SHIMLA_REF_RTL)" BLACKBOXES=splat_bank NETLIST=$(SHIMLA_REF_DIR)/1_synth.v \
+	  SYNTH_STAGES=$(SHIMLA_REF_DIR)/synth_stages $(SYNTHESIZE)
+
+shimla_ref-floorplan: shimla_ref-synth
+	@$(STAGE) $(shimla_ref_keys)/floorplan.key "$(SHIMLA_REF_DIR)/2_floorplan.odb" \
+	  "$(shimla_ref_keys)/synth.key flow/shimla_ref/floorplan.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC) $(shimla_ref_views)" \
+	  $(shimla_ref_logs)/2_floorplan.log \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/1_synth.v OUTPUT=$(SHIMLA_REF_DIR)/2_floorplan.odb \
+	  $(ROUTER) flow/shimla_ref/floorplan.tcl
+
+shimla_ref-scan: shimla_ref-floorplan
+	@$(STAGE) $(shimla_ref_keys)/scan.key "$(SHIMLA_REF_DIR)/3_scan.odb" \
+	  "$(shimla_ref_keys)/floorplan.key flow/shimla_ref/scan.tcl flow/common/scan_swap.tcl $(SHIMLA_REF_SCRIPTS)" \
+	  $(shimla_ref_logs)/3_scan.log \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/2_floorplan.odb OUTPUT=$(SHIMLA_REF_DIR)/3_scan.odb \
+	  $(ROUTER) flow/shimla_ref/scan.tcl
+
+shimla_ref-power: shimla_ref-scan
+	@$(STAGE) $(shimla_ref_keys)/power.key "$(SHIMLA_REF_DIR)/4_power.odb" \
+	  "$(shimla_ref_keys)/scan.key flow/shimla_ref/power.tcl $(SHIMLA_REF_SCRIPTS)" \
+	  $(shimla_ref_logs)/4_power.log \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/3_scan.odb OUTPUT=$(SHIMLA_REF_DIR)/4_power.odb \
+	  $(ROUTER) flow/shimla_ref/power.tcl
+
+shimla_ref-place: shimla_ref-power
+	@$(STAGE) $(shimla_ref_keys)/place.key "$(SHIMLA_REF_DIR)/5_place.odb $(SHIMLA_REF_DIR)/5_place.def" \
+	  "$(shimla_ref_keys)/power.key flow/shimla_ref/place.tcl flow/shimla_ref/regions.tcl flow/shimla_ref/scan_stitch.tcl \
+	  flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  $(shimla_ref_logs)/5_place.log \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/4_power.odb OUTPUT=$(SHIMLA_REF_DIR)/5_place.odb \
+	  $(ROUTER) flow/shimla_ref/place.tcl
+
+# The plain channel between north and south partitions, measured on the placed layout.
+shimla_ref-channel: shimla_ref-place
+	$(shimla_ref_env) DEF=$(SHIMLA_REF_DIR)/5_place.def $(ROUTER) flow/shimla_ref/channel.tcl
+
+shimla_ref-picture: shimla_ref-place
+	@mkdir -p runs
+	PARTITION_LEF=$(SHIMLA_REF_PARTITION_LEF) DEF=$(SHIMLA_REF_DIR)/5_place.def IMAGE=runs/shimla_ref_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/shimla_ref/picture.tcl \
+	  >$(shimla_ref_logs)/picture.log 2>&1 || (tail -20 $(shimla_ref_logs)/picture.log; exit 1)
+
+shimla_ref-grt: shimla_ref-place
+	@$(STAGE) $(shimla_ref_keys)/grt.key "$(SHIMLA_REF_DIR)/6_grt.odb" \
+	  "$(shimla_ref_keys)/place.key flow/shimla_ref/grt.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  $(shimla_ref_logs)/6_grt.log \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/5_place.odb OUTPUT=$(SHIMLA_REF_DIR)/6_grt.odb \
+	  $(ROUTER) flow/shimla_ref/grt.tcl
+
+clean-shimla_ref:
+	rm -rf $(SHIMLA_REF_DIR)
