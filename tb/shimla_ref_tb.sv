@@ -1,0 +1,1628 @@
+`timescale 1ns/1ps
+
+module shimla_ref_tb;
+
+  // ADDRESS MAP
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_LINES = 16'h000C;
+  localparam logic [15:0] ADDR_PAGES = 16'h0010;
+  localparam logic [31:0] ID_VALUE = 32'h5348_0001;
+
+  localparam logic [31:0] STATUS_READY = 32'h1;
+  localparam logic [31:0] STATUS_RUNNING = 32'h2;
+  localparam logic [31:0] STATUS_RETIRING = 32'h4;
+  localparam logic [31:0] STATUS_PENDING = 32'h8;
+
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real RESET_LENGTH = 100.0;       // the specification's minimum for either reset
+  localparam int NOZZLES = 4096;
+  localparam int BEATS = 512;
+
+  // CLOCKS, RESETS AND PORTS
+  real clk_period = 6.451;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  logic dot_valid = 1'b0;
+  logic [15:0] dot_data = '0;
+  logic dot_ready;
+  logic ref_valid;
+  logic [31:0] ref_data;
+  logic ref_ready = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [8:0] scan_out;
+
+  shimla_ref dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .dot_valid   (dot_valid),
+    .dot_data    (dot_data),
+    .dot_ready   (dot_ready),
+    .ref_valid   (ref_valid),
+    .ref_data    (ref_data),
+    .ref_ready   (ref_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (9'b0),
+    .scan_out    (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  longint pcycle = 0;
+  longint last_progress = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+  end
+
+  // Clock phases are offset so that the two domains drift against each other.
+  initial begin
+    #1.3;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge pclk) pcycle <= pcycle + 1;
+
+  // RANDOM NUMBERS
+  class Random;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = seed == 0 ? 1 : seed;
+    endfunction
+
+    function int unsigned word();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(word() % limit);
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    // Sum of twelve uniform values, scaled to sigma and clipped to the entry's range
+    function int gauss(real sigma);
+      real sum;
+      int value;
+      sum = 0.0;
+      for (int i = 0; i < 12; i++) sum += real'(word() % 65536) / 65536.0;
+      sum = (sum - 6.0) * sigma;
+      value = (sum >= 0.0) ? int'($floor(sum + 0.5)) : -int'($floor(-sum + 0.5));
+      if (value < -16) value = -16;
+      if (value > 15) value = 15;
+      return value;
+    endfunction
+
+    // Drop sizes of one beat: nozzles in the range and lane mask fire with the given percentage
+    function logic [15:0] beat(int percent, int lane_mask, int nozzle_low, int nozzle_high, int index, int largest);
+      logic [15:0] value;
+      value = '0;
+      for (int j = 0; j < 8; j++) begin
+        int n;
+        n = 8 * index + j;
+        if (n >= nozzle_low && n <= nozzle_high && lane_mask[n % 4] && below(100) < percent)
+          value[2 * j +: 2] = 2'(range(1, largest));
+      end
+      return value;
+    endfunction
+  endclass
+
+  Random random = new(1);
+
+  // ERRORS AND END OF RUN
+  task automatic fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
+    if (errors >= 20) finish_run();
+  endtask
+
+  task automatic note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    $display("run %s seed %0d: %0d errors, %0d core cycles", test_name, seed, errors, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // TABLE COPIES
+  class Tables;
+    logic [15:0] nozzle [4096];
+    logic [127:0] profile [256];
+
+    function logic [15:0] entry(int dx, int dy, int gain);
+      logic [4:0] x5;
+      logic [4:0] y5;
+      logic [5:0] g6;
+      x5 = dx[4:0];
+      y5 = dy[4:0];
+      g6 = gain[5:0];
+      return {g6, y5, x5};
+    endfunction
+
+    // Word of partition part holds lane indices 4*word .. 4*word+3, nozzle = 4*index + part
+    function logic [31:0] word(int part, int index_word, int upper);
+      int index;
+      index = 4 * index_word + 2 * upper;
+      return {nozzle[4 * (index + 1) + part], nozzle[4 * index + part]};
+    endfunction
+
+    function void set_word(int part, int index_word, int upper, logic [31:0] value);
+      int index;
+      index = 4 * index_word + 2 * upper;
+      nozzle[4 * index + part] = value[15:0];
+      nozzle[4 * (index + 1) + part] = value[31:16];
+    endfunction
+
+    // Weights grow toward the footprint centre and with the drop size, so that a full page stays mostly below 255
+    function void make_profile(Random random, string kind);
+      for (int e = 0; e < 256; e++) begin
+        int size;
+        size = e / 64 + 1;
+        for (int i = 0; i < 4; i++) begin
+          for (int j = 0; j < 4; j++) begin
+            int weight;
+            int centre;
+            centre = ((i == 1 || i == 2) ? 1 : 0) + ((j == 1 || j == 2) ? 1 : 0);
+            if (e >= 192 || kind == "random") weight = random.below(256);
+            else if (kind == "typical") weight = random.below((centre == 2 ? 6 : centre == 1 ? 2 : 1) * size + 1);
+            else if (kind == "heavy") weight = size == 3 ? random.range(150, 255) : size == 2 ? random.range(40, 140) : random.below(40);
+            else weight = size == 3 ? random.range(80, 180) : size == 2 ? random.range(30, 90) : random.range(1, 20);
+            profile[e][8 * (4 * i + j) +: 8] = 8'(weight);
+          end
+        end
+      end
+    endfunction
+
+    function void make_nozzles(Random random, string kind, int first, int last);
+      for (int n = first; n <= last; n++) begin
+        if (kind == "typical") nozzle[n] = entry(random.gauss(2.0), random.gauss(2.0), random.range(24, 40));
+        else if (kind == "zero") nozzle[n] = entry(0, 0, 32);
+        else if (kind == "random") nozzle[n] = 16'(random.word());
+        else begin
+          int gain;
+          int pick;
+          pick = random.below(100);
+          gain = pick < 10 ? 0 : pick < 30 ? 63 : random.range(1, 62);
+          nozzle[n] = entry(random.range(-16, 15), random.range(-16, 15), gain);
+        end
+      end
+    endfunction
+  endclass
+
+  Tables tables = new;
+
+  function automatic logic [15:0] nozzle_addr(int part, int word, int upper);
+    return 16'h4000 | 16'(part << 11) | 16'(word << 3) | 16'(upper << 2);
+  endfunction
+
+  function automatic logic [15:0] profile_addr(int entry, int quarter);
+    return 16'h8000 | 16'(entry << 4) | 16'(quarter << 2);
+  endfunction
+
+  // PAGES, DOTS AND EXPECTED WORDS
+  logic [15:0] beat_store [$];
+  int page_first [$];
+  int page_lines [$];
+  logic [31:0] expect_word [$];
+  int expect_page [$];
+  int expect_index [$];
+  int pages_queued = 0;
+  int starts_issued = 0;              // pages that the bench has started or is starting
+  int pages_fed = 0;                  // pages whose beats have all been taken or abandoned
+  int pages_streamed = 0;             // pages whose last reference word has moved
+  int pages_since_reset = 0;          // pages finished since the last core reset
+  int dot_cursor = 0;
+  int dot_page = 0;
+  int words_seen = 0;
+
+  // Accept times for the throughput window
+  int measure_page = -1;
+  int measure_first_line = 0;
+  int measure_last_line = 0;
+  longint measure_start = 0;
+  longint measure_end = 0;
+  longint line_done_cycle [$];
+
+  task automatic begin_page(int lines);
+    page_first.push_back(beat_store.size());
+    page_lines.push_back(lines);
+  endtask
+
+  function automatic int size_of(int page, int line, int nozzle);
+    logic [15:0] beat;
+    beat = beat_store[page_first[page] + line * BEATS + nozzle / 8];
+    return int'((beat >> (2 * (nozzle % 8))) & 16'h3);
+  endfunction
+
+  // Reference model of one page from the contract's formulas, pushed onto the expected queue
+  int model_requests = 0;
+  int model_answers = 0;
+
+  task automatic finish_page();
+    model_requests++;
+    wait (model_answers == model_requests);
+  endtask
+
+  initial begin
+    forever begin
+      wait (model_requests != model_answers);
+      compute_page();
+      model_answers = model_requests;
+    end
+  end
+
+  task automatic compute_page();
+    int page;
+    int lines;
+    int rows;
+    int image [];
+    page = page_first.size() - 1;
+    lines = page_lines[page];
+    if (beat_store.size() != page_first[page] + lines * BEATS) fail("bench: page has the wrong beat count");
+    rows = (lines + 1) / 2;
+    image = new[rows * 2048];
+    foreach (image[i]) image[i] = 0;
+
+    for (int line = 0; line < lines; line++) begin
+      for (int n = 0; n < NOZZLES; n++) begin
+        int size;
+        int dx;
+        int dy;
+        int gain;
+        int x;
+        int y;
+        int entry;
+        logic [15:0] e;
+        size = size_of(page, line, n);
+        if (size == 0) continue;
+        e = tables.nozzle[n];
+        gain = int'(e[15:10]);
+        if (gain == 0) continue;
+        dx = int'($signed(e[4:0]));
+        dy = int'($signed(e[9:5]));
+        x = 4 * n + dx;
+        y = 4 * line + dy;
+        entry = (size - 1) * 64 + (y & 7) * 8 + (x & 7);
+        for (int i = 0; i < 4; i++) begin
+          int row;
+          row = (y >>> 3) - 1 + i;
+          if (row < 0 || row >= rows) continue;
+          for (int j = 0; j < 4; j++) begin
+            int column;
+            int weight;
+            int scaled;
+            column = (x >>> 3) - 1 + j;
+            if (column < 0 || column > 2047) continue;
+            weight = int'(tables.profile[entry][8 * (4 * i + j) +: 8]);
+            scaled = (weight * gain + 16) >> 5;
+            if (scaled > 255) scaled = 255;
+            image[row * 2048 + column] += scaled;
+          end
+        end
+      end
+    end
+
+    for (int r = 0; r < rows; r++) begin
+      for (int g = 0; g < 512; g++) begin
+        logic [31:0] word;
+        for (int p = 0; p < 4; p++) begin
+          int pixel;
+          pixel = image[r * 2048 + 4 * g + p];
+          if (pixel > 255) pixel = 255;
+          word[8 * p +: 8] = 8'(pixel);
+        end
+        expect_word.push_back(word);
+        expect_page.push_back(page);
+        expect_index.push_back(r * 512 + g);
+      end
+    end
+    pages_queued++;
+  endtask
+
+  // DOT SOURCE
+  int dot_valid_percent = 100;
+  bit dot_hold = 1'b0;
+  bit ready_low_next = 1'b0;
+  bit core_reset_seen = 1'b0;
+  bit apb_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset_seen && rst_n) begin
+      if (ready_low_next && dot_ready) fail("dot_ready high in the cycle after a page's last beat");
+      ready_low_next <= 1'b0;
+      if (dot_ready && starts_issued <= pages_fed) fail("dot_ready high while no page is started");
+    end
+
+    if (dot_valid && dot_ready && rst_n) begin
+      if (dot_cursor >= beat_store.size()) begin
+        fail("beat taken that the bench did not offer");
+      end else begin
+        int line;
+        int beat;
+        if (dot_page >= starts_issued) fail($sformatf("beat of page %0d taken before its START", dot_page));
+        if (dot_cursor == page_first[dot_page]) note($sformatf("page %0d: first beat taken", dot_page));
+        line = (dot_cursor - page_first[dot_page]) / BEATS;
+        beat = (dot_cursor - page_first[dot_page]) % BEATS;
+        if (dot_page == measure_page && line == measure_first_line && beat == 0) measure_start = cycle;
+        if (dot_page == measure_page && line == measure_last_line && beat == BEATS - 1) measure_end = cycle;
+        if (dot_page == measure_page && beat == BEATS - 1) line_done_cycle.push_back(cycle);
+        dot_cursor++;
+        last_progress = cycle;
+        if (dot_cursor == page_first[dot_page] + page_lines[dot_page] * BEATS) begin
+          dot_page++;
+          pages_fed++;
+          ready_low_next <= 1'b1;
+        end
+      end
+    end
+
+    if (!dot_hold && dot_cursor < beat_store.size() && random.below(100) < dot_valid_percent) begin
+      dot_valid <= 1'b1;
+      dot_data <= beat_store[dot_cursor];
+    end else begin
+      dot_valid <= 1'b0;
+      dot_data <= 16'(random.word());
+    end
+  end
+
+  // REFERENCE SINK AND STREAM RULES
+  int ref_ready_percent = 100;
+  bit ref_hold = 1'b0;
+  bit ref_stalled = 1'b0;
+  logic [31:0] ref_held_data;
+
+  always @(posedge clk) begin
+    if (core_reset_seen && rst_n) begin
+      if ($isunknown(dot_ready)) fail("dot_ready unknown after reset");
+      if ($isunknown(ref_valid)) fail("ref_valid unknown after reset");
+      if (ref_valid && $isunknown(ref_data)) fail("ref_data unknown while ref_valid");
+      if (ref_stalled && !ref_valid) fail("ref_valid fell before the word moved");
+      if (ref_stalled && ref_valid && ref_data !== ref_held_data)
+        fail($sformatf("ref_data changed from %08h to %08h while stalled", ref_held_data, ref_data));
+      if (ref_valid && expect_word.size() == 0) fail($sformatf("ref_valid with no word expected (data %08h)", ref_data));
+
+      if (ref_valid && ref_ready && expect_word.size() != 0) begin
+        logic [31:0] expected;
+        int page;
+        int index;
+        expected = expect_word.pop_front();
+        page = expect_page.pop_front();
+        index = expect_index.pop_front();
+        if (page >= starts_issued) fail($sformatf("word %08h sent for page %0d before its START", ref_data, page));
+        if (index == 0) note($sformatf("page %0d: first word sent", page));
+        if (ref_data !== expected)
+          fail($sformatf("page %0d row %0d group %0d: ref_data %08h, expected %08h",
+                         page, index / 512, index % 512, ref_data, expected));
+        words_seen++;
+        last_progress = cycle;
+        if (index == (page_lines[page] + 1) / 2 * 512 - 1) begin
+          pages_streamed++;
+          pages_since_reset++;
+        end
+      end
+      ref_stalled <= ref_valid && !ref_ready;
+      ref_held_data <= ref_data;
+    end else begin
+      ref_stalled <= 1'b0;
+    end
+
+    ref_ready <= !ref_hold && random.below(100) < ref_ready_percent;
+  end
+
+  // RESET OBSERVERS
+  always @(posedge clk) if (!rst_n) core_reset_seen <= 1'b1;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_reset_seen <= 1'b1;
+      if (apb_pready === 1'b1 && apb_reset_seen) fail("apb_pready high while presetn is low");
+    end
+    if (apb_reset_seen && presetn) begin
+      if ($isunknown(apb_pready)) fail("apb_pready unknown after reset");
+      if ($isunknown(apb_pslverr)) fail("apb_pslverr unknown after reset");
+    end
+  end
+
+  // Abandon the page in flight when the core is reset
+  always @(negedge rst_n) begin
+    if (core_reset_seen) begin
+      if (dot_page < page_first.size() && dot_cursor > page_first[dot_page]) note("core reset abandons the page in flight");
+      // Every page queued so far is dropped, started or not
+      dot_cursor = beat_store.size();
+      dot_page = page_first.size();
+      pages_fed = page_first.size();
+      starts_issued = page_first.size();
+      pages_streamed = page_first.size();
+      expect_word.delete();
+      expect_page.delete();
+      expect_index.delete();
+      pages_since_reset = 0;
+    end
+  end
+
+  // WATCHDOG
+  longint watchdog_cycles = 50000;
+  real time_limit_ns = 4.0e6;
+
+  always @(posedge clk) begin
+    if (cycle - last_progress > watchdog_cycles) begin
+      fail($sformatf("watchdog: no dot, word or APB transfer for %0d cycles (%0d beats and %0d words pending)",
+                     watchdog_cycles, beat_store.size() - dot_cursor, expect_word.size()));
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(time_limit_ns);
+    fail("watchdog: simulated time limit reached");
+    finish_run();
+  end
+
+  // APB MASTER
+  // One process drives every transfer, and the tasks below only post a request to it and wait for the answer.
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_OK = 1;
+  localparam int CHECK_REFUSED = 2;
+  localparam int CHECK_DATA = 3;
+
+  int presetn_pulses = 0;
+  int last_transfer_cycles = 0;
+  bit pready_check_early = 1'b0;     // check that pready stays low in the first two edges of the next transfer
+  int requests = 0;
+  int answers = 0;
+  bit request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_wdata;
+  bit request_enable;
+  int request_check;
+  logic [31:0] request_expected;
+  string request_what;
+  logic [31:0] answer_rdata;
+  bit answer_slverr;
+  bit answer_done;                   // 0 when presetn cut the transfer off
+  realtime last_answer_time = -1.0;
+
+  initial begin
+    forever begin
+      int pulses;
+      int waited;
+      bit access;
+      bit early_check;
+      wait (requests != answers);
+      pulses = presetn_pulses;
+      answer_rdata = '0;
+      answer_slverr = 1'b0;
+      answer_done = 1'b0;
+      early_check = pready_check_early;
+      pready_check_early = 1'b0;
+
+      // A request posted at the edge that ended the previous transfer goes straight into its setup phase
+      if ($realtime != last_answer_time) @(posedge pclk);
+      if (presetn_pulses == pulses && presetn) begin
+        apb_psel <= 1'b1;
+        apb_pwrite <= request_write;
+        apb_paddr <= request_address;
+        apb_pwdata <= request_write ? request_wdata : random.word();
+        apb_penable <= request_enable;
+        access = request_enable;
+        waited = 0;
+        forever begin
+          @(posedge pclk);
+          if (presetn_pulses != pulses || !presetn) break;
+          waited++;
+          if (early_check && waited <= 2 && apb_pready) fail("apb_pready high in the first cycles after presetn rose");
+          if (access && apb_pready) begin
+            answer_done = 1'b1;
+            break;
+          end
+          if (!access) begin
+            apb_penable <= 1'b1;
+            access = 1'b1;
+          end
+          if (waited > 2000) begin
+            fail($sformatf("APB transfer to %04h never ended", request_address));
+            finish_run();
+          end
+        end
+      end
+
+      if (answer_done) begin
+        answer_rdata = apb_prdata;
+        answer_slverr = apb_pslverr;
+        last_transfer_cycles = waited;
+        last_progress = cycle;
+        if ($isunknown(apb_pslverr)) fail($sformatf("apb_pslverr unknown at %04h", request_address));
+        if ((answer_slverr || request_write) && answer_rdata !== 32'h0)
+          fail($sformatf("apb_prdata %08h, expected 0 on a write or an error at %04h", answer_rdata, request_address));
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_pwrite <= 1'(random.word());
+        apb_paddr <= 16'(random.word());
+        apb_pwdata <= random.word();
+        last_answer_time = $realtime;
+      end
+
+      if (request_check != CHECK_NONE) begin
+        string kind;
+        kind = request_write ? "write" : "read";
+        if (!answer_done)
+          fail($sformatf("%s %s %04h cut off", request_what, kind, request_address));
+        else if (request_check == CHECK_REFUSED && !answer_slverr)
+          fail($sformatf("%s: %s %04h ended without pslverr", request_what, kind, request_address));
+        else if (request_check != CHECK_REFUSED && answer_slverr)
+          fail($sformatf("%s: %s %04h refused", request_what, kind, request_address));
+        else if (request_check == CHECK_DATA && answer_rdata !== request_expected)
+          fail($sformatf("%s (%04h) reads %08h, expected %08h", request_what, request_address, answer_rdata, request_expected));
+      end
+      answers = requests;
+    end
+  end
+
+  task automatic apb_post(bit write, logic [15:0] address, logic [31:0] wdata, bit enable, int check,
+                          logic [31:0] expected, string what);
+    if (requests != answers) fail("bench: two APB requests at once");
+    wait (requests == answers);
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    request_enable = enable;
+    request_check = check;
+    request_expected = expected;
+    request_what = what;
+    requests++;
+    wait (requests == answers);
+  endtask
+
+  // One transfer; done is 0 when presetn cut it off
+  task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output bit done,
+                              input bit enable_with_select = 1'b0);
+    apb_post(write, address, wdata, enable_with_select, CHECK_NONE, 32'h0, "");
+    rdata = answer_rdata;
+    slverr = answer_slverr;
+    done = answer_done;
+  endtask
+
+  task automatic apb_write(logic [15:0] address, logic [31:0] data, bit expect_error = 1'b0);
+    apb_post(1'b1, address, data, 1'b0, expect_error ? CHECK_REFUSED : CHECK_OK, 32'h0, "");
+  endtask
+
+  task automatic apb_read(logic [15:0] address, output logic [31:0] data);
+    apb_post(1'b0, address, 32'h0, 1'b0, CHECK_OK, 32'h0, "");
+    data = answer_rdata;
+  endtask
+
+  task automatic apb_check(logic [15:0] address, logic [31:0] expected, string what);
+    apb_post(1'b0, address, 32'h0, 1'b0, CHECK_DATA, expected, what);
+  endtask
+
+  task automatic apb_read_refused(logic [15:0] address, string what);
+    apb_post(1'b0, address, 32'h0, 1'b0, CHECK_REFUSED, 32'h0, what);
+  endtask
+
+  task automatic wait_ready(int limit_cycles = 4000);
+    logic [31:0] data;
+    bit slverr;
+    bit done;
+    longint start;
+    start = pcycle;
+    forever begin
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, slverr, done);
+      if (done && !slverr && data[0]) break;
+      if (done && !slverr && !data[0]) fail("STATUS read without error while READY is 0");
+      if (pcycle - start > limit_cycles) begin
+        fail("READY never rose");
+        finish_run();
+      end
+    end
+  endtask
+
+  // TABLE LOADS AND READBACK
+  task automatic load_nozzles(int first_word, int last_word, int lane_mask = 15);
+    for (int w = first_word; w <= last_word; w++)
+      for (int p = 0; p < 4; p++)
+        for (int u = 0; u < 2; u++)
+          if (lane_mask[p]) apb_write(nozzle_addr(p, w, u), tables.word(p, w, u));
+  endtask
+
+  task automatic load_profile(int first_entry, int last_entry);
+    for (int e = first_entry; e <= last_entry; e++)
+      for (int q = 0; q < 4; q++)
+        apb_write(profile_addr(e, q), tables.profile[e][32 * q +: 32]);
+  endtask
+
+  task automatic check_nozzles(int first_word, int last_word, int step = 1);
+    for (int w = first_word; w <= last_word; w += step)
+      for (int p = 0; p < 4; p++)
+        for (int u = 0; u < 2; u++)
+          apb_check(nozzle_addr(p, w, u), tables.word(p, w, u), $sformatf("nozzle word %0d.%0d.%0d", p, w, u));
+  endtask
+
+  task automatic check_profile(int first_entry, int last_entry, int step = 1);
+    for (int e = first_entry; e <= last_entry; e += step)
+      for (int q = 0; q < 4; q++)
+        apb_check(profile_addr(e, q), tables.profile[e][32 * q +: 32], $sformatf("profile entry %0d.%0d", e, q));
+  endtask
+
+  // DOT PATTERNS
+  task automatic add_random_page(int lines, int percent, int lane_mask = 15, int nozzle_low = 0, int nozzle_high = 4095,
+                                 int largest = 3);
+    begin_page(lines);
+    for (int line = 0; line < lines; line++)
+      for (int b = 0; b < BEATS; b++)
+        beat_store.push_back(random.beat(percent, lane_mask, nozzle_low, nozzle_high, b, largest));
+    finish_page();
+  endtask
+
+  // PAGE CONTROL
+  task automatic start_page();
+    starts_issued++;
+    note($sformatf("page %0d: START", starts_issued - 1));
+    apb_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  task automatic wait_streamed(int pages, int limit_cycles = 2000000);
+    longint start;
+    start = cycle;
+    while (pages_streamed < pages) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("pages streamed %0d, expected %0d", pages_streamed, pages));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_fed(int pages);
+    while (pages_fed < pages) @(posedge clk);
+  endtask
+
+  task automatic wait_line(int page, int line);
+    while (dot_page < page || (dot_page == page && dot_cursor < page_first[page] + line * BEATS)) @(posedge clk);
+  endtask
+
+  // One page from LINES to the PAGES count
+  task automatic run_page(int lines);
+    apb_write(ADDR_LINES, 32'(lines));
+    start_page();
+    wait_streamed(pages_queued);
+    apb_check(ADDR_PAGES, 32'(pages_since_reset), "PAGES after a page");
+    apb_check(ADDR_STATUS, STATUS_READY, "STATUS after a page");
+  endtask
+
+  task automatic check_idle_registers(int lines, string when);
+    apb_check(ADDR_ID, ID_VALUE, {"ID ", when});
+    apb_check(ADDR_CTRL, 32'h0, {"CTRL ", when});
+    apb_check(ADDR_STATUS, STATUS_READY, {"STATUS ", when});
+    apb_check(ADDR_LINES, 32'(lines), {"LINES ", when});
+    apb_check(ADDR_PAGES, 32'(pages_since_reset), {"PAGES ", when});
+  endtask
+
+  task automatic reset_both_at_start();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(2.0 * RESET_LENGTH);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic pulse_presetn(real length);
+    presetn = 1'b0;
+    presetn_pulses++;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(length);
+    presetn = 1'b1;
+  endtask
+
+  task automatic finish_checks();
+    repeat (200) @(posedge clk);
+    if (dot_cursor != beat_store.size()) fail($sformatf("%0d beats never taken", beat_store.size() - dot_cursor));
+    if (expect_word.size() != 0) fail($sformatf("%0d reference words never sent", expect_word.size()));
+  endtask
+
+  // THROUGHPUT
+  // Dots are the nozzles of the window's lines with a drop, counted from the edge that takes the first beat of
+  // measure_first_line to the edge that takes the last beat of measure_last_line, both edges included.
+  function automatic int window_figure(int page);
+    longint dots;
+    longint cycles;
+    dots = 0;
+    for (int line = measure_first_line; line <= measure_last_line; line++)
+      for (int n = 0; n < NOZZLES; n++)
+        if (size_of(page, line, n) != 0) dots++;
+    cycles = measure_end - measure_start + 1;
+    return int'((dots * 1000) / cycles);
+  endfunction
+
+  task automatic full_page_throughput(string name, string kind);
+    int lines;
+    int figure;
+    lines = 18;                       // nine rows, so row 8 reuses the words of row 0
+    tables.make_profile(random, "typical");
+    tables.make_nozzles(random, kind, 0, NOZZLES - 1);
+    if (kind == "zero") begin
+      // Without misdirection the phases are 0 and 4 only, so twelve entries are used
+      for (int e = 0; e < 192; e++) if ((e & 8'h1B) == 0) load_profile(e, e);
+    end else begin
+      load_profile(0, 191);
+    end
+    load_nozzles(0, 255);
+    apb_write(ADDR_LINES, 32'(lines));
+
+    // Every nozzle fires, sizes 1 to 3
+    begin_page(lines);
+    for (int i = 0; i < lines * BEATS; i++) begin
+      logic [15:0] beat;
+      for (int j = 0; j < 8; j++) beat[2 * j +: 2] = 2'(random.range(1, 3));
+      beat_store.push_back(beat);
+    end
+    finish_page();
+
+    // Window from the first beat of line 8 (row 0 retires during line 8) to the last beat of line P-4
+    measure_page = 0;
+    measure_first_line = 8;
+    measure_last_line = lines - 4;
+    start_page();
+    wait_streamed(1);
+    apb_check(ADDR_PAGES, 32'h1, "PAGES after the page");
+    figure = window_figure(0);
+    note($sformatf("%s: lines %0d..%0d taken in %0d cycles", name, measure_first_line, measure_last_line,
+                   measure_end - measure_start + 1));
+    for (int i = 1; i < line_done_cycle.size(); i++)
+      note($sformatf("line %0d: %0d cycles", i, line_done_cycle[i] - line_done_cycle[i - 1]));
+    $display("FIGURE %s %0d", name, figure);
+    if (name == "dots_per_kcycle") $display("FIGURE cycles %0d", cycle);
+    if (name == "dots_per_kcycle_zero" && figure < 1250) fail($sformatf("%0d dots per 1000 cycles, below 1250", figure));
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    full_page_throughput("dots_per_kcycle", "typical");
+  endtask
+
+  task automatic test_zero_misdirection();
+    full_page_throughput("dots_per_kcycle_zero", "zero");
+  endtask
+
+  // Lane N alone takes two dots a beat, so the port must take a beat every two cycles
+  task automatic test_one_lane();
+    int lines;
+    int lane;
+    int beats;
+    int rate;
+    longint cycles;
+    lines = 12;
+    lane = 2;
+    void'($value$plusargs("lane=%d", lane));
+    tables.make_profile(random, "typical");
+    tables.make_nozzles(random, "typical", 0, NOZZLES - 1);
+    load_profile(0, 63);
+    load_nozzles(0, 255, 1 << lane);
+    apb_write(ADDR_LINES, 32'(lines));
+    add_random_page(lines, 100, 1 << lane, 0, NOZZLES - 1, 1);
+
+    // Window from the first beat of line 3 to the last beat of line P-2
+    measure_page = 0;
+    measure_first_line = 3;
+    measure_last_line = lines - 2;
+    start_page();
+    wait_streamed(1);
+    beats = (measure_last_line - measure_first_line + 1) * BEATS;
+    cycles = measure_end - measure_start + 1;
+    rate = int'((longint'(beats) * 1000) / cycles);
+    note($sformatf("lane %0d: %0d beats in %0d cycles", lane, beats, cycles));
+    for (int i = 1; i < line_done_cycle.size(); i++)
+      note($sformatf("line %0d: %0d cycles", i, line_done_cycle[i] - line_done_cycle[i - 1]));
+    $display("FIGURE one_lane_beats_per_kcycle %0d", rate);
+    if (rate < 495) fail($sformatf("lane %0d alone: %0d beats per 1000 cycles, expected 500", lane, rate));
+    apb_check(ADDR_PAGES, 32'h1, "PAGES after the page");
+  endtask
+
+  task automatic test_sparse_extreme();
+    int lines;
+    lines = 15;
+    tables.make_profile(random, "heavy");
+    tables.make_nozzles(random, "extreme", 0, NOZZLES - 1);
+
+    // Edge nozzles point off the page
+    for (int n = 0; n < 4; n++) tables.nozzle[n] = tables.entry(random.range(-16, -1), random.range(-16, 15), random.range(1, 63));
+    for (int n = 4092; n < 4096; n++) tables.nozzle[n] = tables.entry(random.range(1, 15), random.range(-16, 15), random.range(1, 63));
+    tables.nozzle[1] = tables.entry(-16, -16, 63);
+    tables.nozzle[4094] = tables.entry(15, 15, 63);
+    load_profile(0, 191);
+    load_nozzles(0, 31);
+    load_nozzles(224, 255);
+    apb_write(ADDR_LINES, 32'(lines));
+
+    // Nozzles 0 to 511 and 3584 to 4095 only, every edge nozzle firing, dense blocks in lines 6, 7 and the last line
+    begin_page(lines);
+    for (int line = 0; line < lines; line++) begin
+      for (int b = 0; b < BEATS; b++) begin
+        logic [15:0] beat;
+        beat = (b < 64 || b >= 448) ? random.beat(8, 15, 0, 4095, b, 3) : 16'h0;
+        if (b == 0) beat[7:0] = 8'(random.word() | 8'h55);
+        if (b == BEATS - 1) beat[15:8] = 8'(random.word() | 8'h55);
+        if ((line == 6 || line == 7) && b >= 16 && b < 32) beat = 16'hFFFF;
+        if (line == lines - 1 && b >= 460 && b < 470) beat = 16'hFFFF;
+        beat_store.push_back(beat);
+      end
+    end
+    finish_page();
+
+    dot_valid_percent = 70;
+    ref_ready_percent = 80;
+    start_page();
+    wait_streamed(1);
+    apb_check(ADDR_PAGES, 32'h1, "PAGES after the page");
+  endtask
+
+  // One bank word updated by dots one, two and three cycles apart
+  int pattern_distance [4];
+
+  // Row 0 of a page of 7 lines, reached only from line 6 with dy of -9 or less
+  function automatic bit reaches(int n, int dx, int dy, int group);
+    int x;
+    int y;
+    int column;
+    x = 4 * n + dx;
+    y = 24 + dy;
+    if ((y >>> 3) - 1 > 0) return 1'b0;
+    column = (x >>> 3) - 1;
+    return column <= 4 * group + 3 && column + 3 >= 4 * group;
+  endfunction
+
+  task automatic make_same_word_nozzles();
+    string patterns [6];
+    patterns[0] = "HHHHH";
+    patterns[1] = "HMHMM";
+    patterns[2] = "HMMHM";
+    patterns[3] = "HHMHM";
+    patterns[4] = "MHMMH";
+    patterns[5] = "HMHHM";
+    for (int n = 0; n < NOZZLES; n++) tables.nozzle[n] = tables.entry(random.range(-16, 15), random.range(-16, 15), random.range(1, 63));
+    for (int lane = 0; lane < 4; lane++) begin
+      // Lane dot k is nozzle 4k+lane and follows dot k-1 by one cycle; block m targets group 4m+1 with dots 8m+1 .. 8m+5
+      for (int m = 0; m < 32; m++) begin
+        int group;
+        string pattern;
+        int hits [$];
+        group = 4 * m + 1;
+        pattern = patterns[(m + lane) % 6];
+        for (int d = 0; d < 5; d++) begin
+          int n;
+          bit hit;
+          hit = 1'b0;
+          n = 4 * (2 * group - 1 + d) + lane;
+          for (int attempt = 0; attempt < 200; attempt++) begin
+            int dx;
+            int dy;
+            int gain;
+            dx = random.range(-16, 15);
+            dy = pattern[d] == "H" ? random.range(-16, -9) : random.range(-8, 15);
+            gain = random.range(24, 63);
+            if (reaches(n, dx, dy, group) == (pattern[d] == "H")) begin
+              tables.nozzle[n] = tables.entry(dx, dy, gain);
+              hit = pattern[d] == "H";
+              break;
+            end
+          end
+          if (hit) hits.push_back(d);
+        end
+        for (int a = 1; a < hits.size(); a++) begin
+          if (hits[a] - hits[a - 1] <= 3) pattern_distance[hits[a] - hits[a - 1]]++;
+        end
+      end
+    end
+    note($sformatf("same word: %0d, %0d and %0d pairs one, two and three dots apart in one lane",
+                   pattern_distance[1], pattern_distance[2], pattern_distance[3]));
+    if (pattern_distance[1] == 0 || pattern_distance[2] == 0 || pattern_distance[3] == 0)
+      fail("bench: same-word patterns miss a distance");
+  endtask
+
+  task automatic add_same_word_page(int lane_mask);
+    begin_page(7);
+    for (int line = 0; line < 7; line++) begin
+      for (int b = 0; b < BEATS; b++) begin
+        logic [15:0] beat;
+        beat = '0;
+        if (line == 6) begin
+          for (int j = 0; j < 8; j++) begin
+            int n;
+            int k;
+            n = 8 * b + j;
+            k = n / 4;
+            // Dots 2g-1 .. 2g+3 of block g fire, the three after them stay empty
+            if (lane_mask[n % 4] && k % 8 >= 1 && k % 8 <= 5 && k < 256) beat[2 * j +: 2] = 2'(random.range(1, 3));
+          end
+        end
+        beat_store.push_back(beat);
+      end
+    end
+    finish_page();
+  endtask
+
+  task automatic test_same_word();
+    tables.make_profile(random, "same_word");
+    make_same_word_nozzles();
+    load_profile(0, 191);
+    load_nozzles(0, 64);
+    apb_write(ADDR_LINES, 32'd7);
+    add_same_word_page(4'b0001);
+    start_page();
+    wait_streamed(1);
+    add_same_word_page(4'b1111);
+    start_page();
+    wait_streamed(2);
+    apb_check(ADDR_PAGES, 32'h2, "PAGES after two pages");
+  endtask
+
+  // Reference backpressure and pages started right after the previous page's last beat
+  task automatic hold_ref_low_after_page(int page, int cycles);
+    wait_fed(page + 1);
+    ref_hold = 1'b1;
+    repeat (cycles) @(posedge clk);
+    ref_hold = 1'b0;
+  endtask
+
+  // Pages of one LINES value, each START written right after the last beat of the page before
+  task automatic back_to_back_pages(int lines, int count, int percent);
+    int first;
+    first = page_first.size();
+    apb_write(ADDR_LINES, 32'(lines));
+    for (int page = 0; page < count; page++) add_random_page(lines, percent, 15, 0, 1023, 1);
+    start_page();
+    for (int page = first; page < first + count - 1; page++) begin
+      wait_fed(page + 1);
+      start_page();
+      apb_check(ADDR_STATUS, STATUS_READY | STATUS_RETIRING | STATUS_PENDING, "STATUS with a START pending");
+      apb_check(ADDR_CTRL, 32'h1, "CTRL with a START pending");
+    end
+  endtask
+
+  task automatic test_ref_backpressure_pages();
+    tables.make_profile(random, "typical");
+    tables.make_nozzles(random, "typical", 0, NOZZLES - 1);
+    load_profile(0, 63);
+    load_nozzles(0, 63);
+
+    // Four lines make two rows, so the last row shares its words with the next page's row 1
+    fork
+      back_to_back_pages(4, 3, 30);
+      begin
+        ref_ready_percent = 50;
+        hold_ref_low_after_page(0, 3000);
+        ref_ready_percent = 20;
+        hold_ref_low_after_page(1, 1500);
+        ref_ready_percent = 60;
+      end
+    join
+    wait_streamed(3);
+
+    // Seventeen lines make nine rows, so the last row shares its words with the next page's row 0
+    fork
+      back_to_back_pages(17, 2, 20);
+      begin
+        ref_ready_percent = 50;
+        repeat (3000) @(posedge clk);
+        ref_hold = 1'b1;
+        repeat (4000) @(posedge clk);
+        ref_hold = 1'b0;
+        ref_ready_percent = 30;
+        hold_ref_low_after_page(3, 5000);
+        ref_ready_percent = 70;
+      end
+    join
+    wait_streamed(5);
+    apb_check(ADDR_PAGES, 32'h5, "PAGES after five pages");
+
+    // Pages of one and two lines
+    ref_ready_percent = 40;
+    for (int lines_small = 1; lines_small <= 2; lines_small++) begin
+      add_random_page(lines_small, 50, 15, 0, 1023, 1);
+      run_page(lines_small);
+    end
+  endtask
+
+  // Registers, table ends, error rules and START rules. The whole tables are read back in the model run, which
+  // loads them anyway, because one load and readback of both tables takes about 150,000 cycles.
+  task automatic test_tables();
+    logic [15:0] unmapped [10];
+    logic [31:0] data;
+    logic [31:0] saved_nozzle;
+    check_idle_registers(0, "after reset");
+
+    // LINES holds bits 15:0, address bits 1:0 are ignored
+    apb_write(ADDR_LINES, 32'hABCD_1234);
+    apb_check(ADDR_LINES, 32'h0000_1234, "LINES");
+    apb_write(ADDR_LINES | 16'h3, 32'h0000_00A7);
+    apb_check(ADDR_LINES | 16'h1, 32'h0000_00A7, "LINES at a misaligned address");
+
+    // Writes to read-only registers
+    apb_write(ADDR_ID, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_PAGES, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    check_idle_registers(32'hA7, "after read-only writes");
+
+    // Both ends of every table with random contents, and every profile entry of size 1
+    tables.make_profile(random, "random");
+    tables.make_nozzles(random, "random", 0, NOZZLES - 1);
+    load_nozzles(0, 7);
+    load_nozzles(248, 255);
+    load_profile(0, 63);
+    load_profile(248, 255);
+    check_nozzles(0, 7);
+    check_nozzles(248, 255);
+    check_profile(0, 63);
+    check_profile(248, 255);
+    apb_write(nozzle_addr(2, 5, 1) | 16'h3, 32'h1357_9BDF);
+    tables.set_word(2, 5, 1, 32'h1357_9BDF);
+    apb_check(nozzle_addr(2, 5, 1) | 16'h2, 32'h1357_9BDF, "nozzle word at a misaligned address");
+
+    // Unmapped addresses, and no alias of them into a table
+    unmapped[0] = 16'h0014;
+    unmapped[1] = 16'h0100;
+    unmapped[2] = 16'h3FFC;
+    unmapped[3] = 16'h6000;
+    unmapped[4] = 16'h7FFC;
+    unmapped[5] = 16'h9000;
+    unmapped[6] = 16'hC000;
+    unmapped[7] = 16'hFFFC;
+    unmapped[8] = 16'h2008;
+    unmapped[9] = 16'hA010;
+    foreach (unmapped[i]) begin
+      apb_read_refused(unmapped[i], "unmapped address");
+      apb_write(unmapped[i], 32'hDEAD_BEEF, 1'b1);
+    end
+    check_nozzles(0, 0);
+    check_nozzles(255, 255);
+    check_profile(0, 1);
+    check_profile(255, 255);
+    check_idle_registers(32'hA7, "after unmapped accesses");
+
+    // START with LINES at 0 is refused
+    apb_write(ADDR_LINES, 32'h0);
+    apb_write(ADDR_CTRL, 32'h1, 1'b1);
+    apb_check(ADDR_STATUS, STATUS_READY, "STATUS after a refused START");
+
+    // A short sparse page on the random tables, held back so that it stays RUNNING
+    apb_write(ADDR_LINES, 32'h4);
+    add_random_page(4, 10, 15, 0, 127, 1);
+    dot_hold = 1'b1;
+    start_page();
+    apb_check(ADDR_STATUS, STATUS_READY | STATUS_RUNNING, "STATUS while running");
+    apb_write(ADDR_CTRL, 32'h1, 1'b1);
+    apb_check(ADDR_CTRL, 32'h0, "CTRL while running");
+    apb_read_refused(nozzle_addr(1, 3, 0), "nozzle read while running");
+    apb_read_refused(profile_addr(5, 2), "profile read while running");
+    saved_nozzle = tables.word(3, 250, 0);
+    apb_write(nozzle_addr(3, 250, 0), ~saved_nozzle, 1'b1);
+    apb_write(profile_addr(9, 1), ~tables.profile[9][63:32], 1'b1);
+    apb_write(ADDR_LINES, 32'h9, 1'b1);
+    apb_check(ADDR_LINES, 32'h4, "LINES while running");
+    apb_check(ADDR_ID, ID_VALUE, "ID while running");
+    apb_check(ADDR_PAGES, 32'h0, "PAGES while running");
+
+    // Retiring with the reference stream held, then a START that waits
+    ref_hold = 1'b1;
+    dot_hold = 1'b0;
+    wait_fed(1);
+    repeat (20) @(posedge clk);
+    apb_check(ADDR_STATUS, STATUS_READY | STATUS_RETIRING, "STATUS while retiring");
+    apb_read_refused(nozzle_addr(0, 0, 0), "nozzle read while retiring");
+    apb_write(ADDR_LINES, 32'h5, 1'b1);
+    add_random_page(4, 10, 15, 0, 127, 1);
+    start_page();
+    apb_check(ADDR_STATUS, STATUS_READY | STATUS_RETIRING | STATUS_PENDING, "STATUS with a START pending");
+    apb_check(ADDR_CTRL, 32'h1, "CTRL with a START pending");
+    apb_write(ADDR_CTRL, 32'h1, 1'b1);
+    apb_read_refused(profile_addr(0, 0), "profile read with a START pending");
+    apb_write(ADDR_LINES, 32'h6, 1'b1);
+    ref_hold = 1'b0;
+    wait_streamed(2);
+    apb_check(ADDR_PAGES, 32'h2, "PAGES after two pages");
+    check_idle_registers(4, "after two pages");
+    check_nozzles(250, 250);
+    check_profile(9, 9);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_reset_core();
+    int lines;
+    bit poll_done;
+    logic [31:0] data;
+    bit slverr;
+    bit done;
+    lines = 8;
+    tables.make_profile(random, "typical");
+    tables.make_nozzles(random, "typical", 0, NOZZLES - 1);
+    load_profile(0, 63);
+    load_nozzles(0, 31);
+    apb_write(ADDR_LINES, 32'(lines));
+    add_random_page(lines, 60, 15, 0, 511, 1);
+    ref_ready_percent = 70;
+    start_page();
+    wait_line(0, 3);
+
+    // STATUS polled while rst_n falls at a random point of a transfer
+    poll_done = 1'b0;
+    fork
+      begin
+        int polls;
+        polls = 0;
+        while (rst_n) begin
+          apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, slverr, done);
+          polls++;
+          if (!done) fail("STATUS poll cut off without presetn");
+          else if (rst_n && slverr) fail("STATUS poll refused before the core reset");
+        end
+        note($sformatf("%0d polls, the last ended with pslverr %0d", polls, slverr));
+        poll_done = 1'b1;
+      end
+      begin
+        repeat (random.range(10, 30)) @(posedge pclk);
+        #(random.range(0, 19000) / 1000.0);
+        rst_n = 1'b0;
+        #(RESET_LENGTH);
+        rst_n = 1'b1;
+        if (!poll_done) fail("APB transfer waiting across the core reset did not end while rst_n was low");
+      end
+    join_any
+
+    // A write and a read from the first pclk cycle after rst_n rises
+    apb_write(ADDR_LINES, 32'h3, 1'b1);
+    apb_read_refused(ADDR_LINES, "read right after the core reset");
+    wait(poll_done);
+    wait_ready();
+    note("READY after the core reset");
+    check_idle_registers(0, "after the core reset");
+    apb_write(ADDR_CTRL, 32'h1, 1'b1);
+    check_nozzles(0, 31, 3);
+    check_profile(0, 63, 5);
+
+    // A whole page after the reset
+    add_random_page(lines, 60, 15, 0, 511, 1);
+    run_page(lines);
+  endtask
+
+  // APB reset alone, in mid-traffic and at each offset of a transfer
+  task automatic offset_case(bit write, logic [15:0] address, logic [31:0] wdata, real offset,
+                             output logic [31:0] rdata, output bit done);
+    bit slverr;
+    @(posedge pclk);
+    fork
+      apb_transfer(write, address, wdata, rdata, slverr, done);
+      begin
+        #(PCLK_PERIOD + offset);
+        pulse_presetn(RESET_LENGTH);
+      end
+    join
+    if (done && slverr) fail($sformatf("transfer to %04h refused at presetn offset %0.1f ns", address, offset));
+    repeat (2) @(posedge pclk);
+  endtask
+
+  // A START or a write elsewhere would show in STATUS, LINES or the words that no case writes
+  task automatic check_sentinels(int lines, string when);
+    apb_check(ADDR_STATUS, STATUS_READY, {"STATUS ", when});
+    apb_check(ADDR_LINES, 32'(lines), {"LINES ", when});
+    apb_check(nozzle_addr(0, 0, 0), tables.word(0, 0, 0), {"nozzle word 0 ", when});
+    apb_check(profile_addr(0, 0), tables.profile[0][31:0], {"profile word 0 ", when});
+  endtask
+
+  task automatic test_reset_apb();
+    int lines;
+    int transfer_cycles;
+    int lines_value;
+    real step;
+    real span;
+    int cases;
+    logic [31:0] data;
+    bit slverr;
+    bit done;
+    lines = 6;
+    tables.make_profile(random, "typical");
+    tables.make_nozzles(random, "typical", 0, NOZZLES - 1);
+    load_profile(0, 63);
+    load_nozzles(0, 31);
+    apb_write(ADDR_LINES, 32'(lines));
+
+    // Mid-traffic, with STATUS polled until presetn cuts a transfer off
+    add_random_page(lines, 60, 15, 0, 511, 1);
+    ref_ready_percent = 80;
+    start_page();
+    wait_line(0, 2);
+    fork
+      begin
+        done = 1'b1;
+        while (done) begin
+          apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, slverr, done);
+          if (done && (slverr || data !== (STATUS_READY | STATUS_RUNNING)))
+            fail($sformatf("STATUS %08h (pslverr %0d) while rendering", data, slverr));
+        end
+      end
+      begin
+        repeat (random.range(10, 30)) @(posedge pclk);
+        #(random.range(0, 19000) / 1000.0);
+        pulse_presetn(RESET_LENGTH);
+      end
+    join
+
+    // A read whose setup lies in the first pclk cycle after presetn rises
+    pready_check_early = 1'b1;
+    apb_check(ADDR_ID, ID_VALUE, "ID right after presetn");
+    apb_check(ADDR_STATUS, STATUS_READY | STATUS_RUNNING, "STATUS after presetn while rendering");
+    apb_check(ADDR_LINES, 32'(lines), "LINES after presetn while rendering");
+    wait_streamed(1);
+    apb_check(ADDR_PAGES, 32'h1, "PAGES after a page with presetn");
+
+    // A transfer that starts with PSEL and PENABLE together
+    apb_transfer(1'b1, ADDR_LINES, 32'h0000_0021, data, slverr, done, 1'b1);
+    if (!done || slverr) fail("write with PENABLE high at PSEL was not carried out");
+    apb_transfer(1'b0, ADDR_LINES, 32'h0, data, slverr, done, 1'b1);
+    if (!done || slverr || data !== 32'h21) fail($sformatf("read with PENABLE high at PSEL gave %08h", data));
+
+    // Length of a plain transfer
+    apb_read(ADDR_ID, data);
+    transfer_cycles = last_transfer_cycles;
+    note($sformatf("a read takes %0d pclk cycles after setup", transfer_cycles));
+
+    // presetn at every offset of a write and of a read, one clk period apart or less
+    lines_value = 32'h21;
+    step = clk_period * 0.9;
+    span = PCLK_PERIOD * (transfer_cycles + 3);
+    cases = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (real offset = 0.5; offset < span; offset += step) begin
+        logic [15:0] address;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] seen;
+        int part;
+        int word;
+        int upper;
+        int entry;
+        int quarter;
+        cases++;
+        part = cases % 4;
+        word = 1 + cases % 31;
+        upper = (cases / 4) % 2;
+        entry = 1 + (cases * 7) % 63;
+        quarter = cases % 4;
+        case (kind)
+          0: begin
+            address = ADDR_LINES;
+            old_value = 32'(lines_value);
+            new_value = 32'(lines_value ^ 16'hFFFF);
+          end
+          1: begin
+            address = nozzle_addr(part, word, upper);
+            old_value = tables.word(part, word, upper);
+            new_value = ~old_value;
+          end
+          2: begin
+            address = profile_addr(entry, quarter);
+            old_value = tables.profile[entry][32 * quarter +: 32];
+            new_value = ~old_value;
+          end
+          default: begin
+            address = nozzle_addr(part, word, upper);
+            old_value = tables.word(part, word, upper);
+            new_value = old_value;
+          end
+        endcase
+
+        if (kind <= 2) begin
+          offset_case(1'b1, address, new_value, offset, data, done);
+          apb_read(address, seen);
+          if (seen !== old_value && seen !== new_value)
+            fail($sformatf("write %04h cut by presetn at %0.1f ns left %08h (old %08h, new %08h)",
+                           address, offset, seen, old_value, new_value));
+          if (done && seen !== new_value) fail($sformatf("write %04h answered but not carried out", address));
+          if (kind == 0) lines_value = int'(seen);
+          if (kind == 1) tables.set_word(part, word, upper, seen);
+          if (kind == 2) tables.profile[entry][32 * quarter +: 32] = seen;
+        end else begin
+          offset_case(1'b0, address, 32'h0, offset, data, done);
+          if (done && data !== old_value)
+            fail($sformatf("read %04h cut by presetn at %0.1f ns gave %08h, expected %08h", address, offset, data, old_value));
+        end
+        check_sentinels(lines_value, $sformatf("after presetn at offset %0.1f ns of case %0d", offset, kind));
+      end
+    end
+    note($sformatf("%0d presetn offsets over %0.1f ns in steps of %0.2f ns", cases, span, step));
+    check_idle_registers(lines_value, "after the presetn offsets");
+    apb_write(ADDR_LINES, 32'(lines));
+
+    // Every partition must render with the words that partition 0 reads back
+    add_random_page(6, 100, 15, 0, 511, 1);
+    run_page(6);
+  endtask
+
+  // Both resets together from a random state
+  task automatic test_reset_both();
+    logic [31:0] data;
+    bit slverr;
+    bit done;
+    #(random.range(50, 300) + random.range(0, 999) / 1000.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    presetn_pulses++;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+
+    // First transfer from the first pclk cycle after the release
+    pready_check_early = 1'b1;
+    apb_transfer(1'b0, ADDR_ID, 32'h0, data, slverr, done);
+    if (!done || !slverr) fail($sformatf("ID read right after both resets: done %0d pslverr %0d, expected pslverr", done, slverr));
+    wait_ready();
+    check_idle_registers(0, "after both resets");
+    tables.make_profile(random, "typical");
+    tables.make_nozzles(random, "typical", 0, NOZZLES - 1);
+    load_profile(0, 63);
+    load_nozzles(0, 31);
+    add_random_page(3, 70, 15, 0, 511, 1);
+    run_page(3);
+  endtask
+
+  // Vectors from the reference model
+  localparam int MODEL_MAX_BEATS = 64 * BEATS;
+  logic [63:0] model_nozzle [1024];
+  logic [127:0] model_profile [256];
+  logic [15:0] model_lines [1];
+  logic [15:0] model_dots [MODEL_MAX_BEATS];
+  logic [31:0] model_expected [32 * BEATS];
+
+  function automatic int count_lines(string path);
+    int file;
+    int count;
+    string text;
+    file = $fopen(path, "r");
+    if (file == 0) return -1;
+    count = 0;
+    while (!$feof(file)) begin
+      text = "";
+      void'($fgets(text, file));
+      if (text.len() > 1 && text.substr(0, 1) != "//") count++;
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
+  task automatic test_model();
+    string folder;
+    int counts [5];
+    string names [5];
+    int lines;
+    int rows;
+    folder = "tests/cases/model";
+    names[0] = "nozzle";
+    names[1] = "profile";
+    names[2] = "lines";
+    names[3] = "dots";
+    names[4] = "expected";
+    foreach (names[i]) begin
+      counts[i] = count_lines({folder, "/", names[i], ".hex"});
+      if (counts[i] < 0) begin
+        fail({"model vectors missing: ", folder, "/", names[i], ".hex"});
+        finish_run();
+      end
+    end
+    $readmemh({folder, "/nozzle.hex"}, model_nozzle);
+    $readmemh({folder, "/profile.hex"}, model_profile);
+    $readmemh({folder, "/lines.hex"}, model_lines);
+    lines = int'(model_lines[0]);
+    rows = (lines + 1) / 2;
+    if (counts[0] != 1024 || counts[1] < 192 || counts[1] > 256 || lines < 1 || lines > 64
+        || counts[3] != lines * BEATS || counts[4] != rows * 512) begin
+      fail($sformatf("model vectors have %0d nozzle words, %0d profile entries, %0d lines, %0d beats, %0d words",
+                     counts[0], counts[1], lines, counts[3], counts[4]));
+      finish_run();
+    end
+    $readmemh({folder, "/dots.hex"}, model_dots, 0, lines * BEATS - 1);
+    $readmemh({folder, "/expected.hex"}, model_expected, 0, rows * 512 - 1);
+
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < 256; w++)
+        for (int u = 0; u < 2; u++)
+          tables.set_word(p, w, u, model_nozzle[256 * p + w][32 * u +: 32]);
+    for (int e = 0; e < 256; e++) tables.profile[e] = e < counts[1] ? model_profile[e] : '0;
+    load_nozzles(0, 255);
+    load_profile(0, counts[1] - 1);
+    check_nozzles(0, 255);
+    check_profile(0, counts[1] - 1);
+    apb_write(ADDR_LINES, 32'(lines));
+
+    begin_page(lines);
+    for (int i = 0; i < lines * BEATS; i++) beat_store.push_back(model_dots[i]);
+    finish_page();
+
+    // The bench's own model must agree with the vectors before the stream is compared with both
+    for (int i = 0; i < rows * 512; i++) begin
+      if (expect_word[i] !== model_expected[i]) begin
+        fail($sformatf("bench model and model vectors differ at row %0d group %0d: %08h against %08h",
+                       i / 512, i % 512, expect_word[i], model_expected[i]));
+        break;
+      end
+    end
+    ref_ready_percent = 90;
+    start_page();
+    wait_streamed(1);
+  endtask
+
+  // SEQUENCE
+  // Each run has a process of its own, started once both resets have been applied.
+  bit run_go = 1'b0;
+  bit run_known = 1'b0;
+
+  initial begin
+    #0;
+    random = new(32'h9E37_79B9 ^ (seed * 32'h0100_0193) ^ 32'(test_name.len()));
+    $display("run %s seed %0d, clk %0.3f ns, pclk %0.1f ns", test_name, seed, clk_period, PCLK_PERIOD);
+    if (test_name != "reset_both") begin
+      reset_both_at_start();
+      apb_check(ADDR_ID, ID_VALUE, "ID");
+    end
+    run_go = 1'b1;
+    #1;
+    if (!run_known) begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
+  end
+
+  task automatic end_of_run();
+    finish_checks();
+    finish_run();
+  endtask
+
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      run_known = 1'b1;
+      test_workload();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "zero_misdirection") begin
+      run_known = 1'b1;
+      test_zero_misdirection();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "one_lane") begin
+      run_known = 1'b1;
+      test_one_lane();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "sparse_extreme") begin
+      run_known = 1'b1;
+      test_sparse_extreme();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "same_word") begin
+      run_known = 1'b1;
+      test_same_word();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ref_backpressure_pages") begin
+      run_known = 1'b1;
+      test_ref_backpressure_pages();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "tables") begin
+      run_known = 1'b1;
+      test_tables();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_core") begin
+      run_known = 1'b1;
+      test_reset_core();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_apb") begin
+      run_known = 1'b1;
+      test_reset_apb();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_both") begin
+      run_known = 1'b1;
+      test_reset_both();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "model") begin
+      run_known = 1'b1;
+      test_model();
+      end_of_run();
+    end
+  end
+
+endmodule
