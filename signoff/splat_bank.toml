@@ -122,6 +122,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the two chains stitched by location after placement"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]", "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]", "req_data[184]", "req_data[185]", "req_data[186]", "req_data[187]", "req_data[188]", "req_data[189]", "req_data[190]", "req_data[191]", "req_data[248]", "req_data[249]", "req_data[250]", "req_data[251]", "req_data[252]", "req_data[253]", "req_data[254]", "req_data[255]"]
+reason = "pixel 3 of a footprint row's second word is never reached by a weight (the row starts in the first word), so the odd request paths drive it low; every path keeps the same 32-bit word"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -14,6 +14,9 @@ puts "clock gates: [llength $clock_gates]"
 global_placement -skip_io -density 0.6
 source flow/common/scan_stitch.tcl
 
+# The scan output buffers are new cells, so their supply pins are joined here.
+global_connect
+
 # GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -routability_driven -density 0.6
 run_hook place
