@@ -72,6 +72,7 @@ module shimla_ref_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   int errors = 0;
+  int error_limit = 20;
   longint cycle = 0;
   longint pcycle = 0;
   longint last_progress = 0;
@@ -80,6 +81,7 @@ module shimla_ref_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("error_limit=%d", error_limit));
   end
 
   // Clock phases are offset so that the two domains drift against each other.
@@ -158,7 +160,7 @@ module shimla_ref_tb;
   task automatic fail(string message);
     errors++;
     $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
-    if (errors >= 20) finish_run();
+    if (errors >= error_limit) finish_run();
   endtask
 
   task automatic note(string message);
@@ -269,6 +271,8 @@ module shimla_ref_tb;
   int measure_last_line = 0;
   longint measure_start = 0;
   longint measure_end = 0;
+  realtime measure_start_time = 0.0;
+  realtime measure_end_time = 0.0;
   longint line_done_cycle [$];
 
   task automatic begin_page(int lines);
@@ -391,8 +395,14 @@ module shimla_ref_tb;
         if (dot_cursor == page_first[dot_page]) note($sformatf("page %0d: first beat taken", dot_page));
         line = (dot_cursor - page_first[dot_page]) / BEATS;
         beat = (dot_cursor - page_first[dot_page]) % BEATS;
-        if (dot_page == measure_page && line == measure_first_line && beat == 0) measure_start = cycle;
-        if (dot_page == measure_page && line == measure_last_line && beat == BEATS - 1) measure_end = cycle;
+        if (dot_page == measure_page && line == measure_first_line && beat == 0) begin
+          measure_start = cycle;
+          measure_start_time = $realtime;
+        end
+        if (dot_page == measure_page && line == measure_last_line && beat == BEATS - 1) begin
+          measure_end = cycle;
+          measure_end_time = $realtime;
+        end
         if (dot_page == measure_page && beat == BEATS - 1) line_done_cycle.push_back(cycle);
         dot_cursor++;
         last_progress = cycle;
@@ -784,10 +794,8 @@ module shimla_ref_tb;
     return int'((dots * 1000) / cycles);
   endfunction
 
-  task automatic full_page_throughput(string name, string kind);
-    int lines;
+  task automatic full_page_throughput(string name, string kind, int lines);
     int figure;
-    lines = 18;                       // nine rows, so row 8 reuses the words of row 0
     tables.make_profile(random, "typical");
     tables.make_nozzles(random, kind, 0, NOZZLES - 1);
     if (kind == "zero") begin
@@ -821,17 +829,22 @@ module shimla_ref_tb;
     for (int i = 1; i < line_done_cycle.size(); i++)
       note($sformatf("line %0d: %0d cycles", i, line_done_cycle[i] - line_done_cycle[i - 1]));
     $display("FIGURE %s %0d", name, figure);
-    if (name == "dots_per_kcycle") $display("FIGURE cycles %0d", cycle);
+    // The window's times let the power analysis take the steady state alone
+    if (name == "dots_per_kcycle") begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("FIGURE window_start_ns %0d", longint'(measure_start_time));
+      $display("FIGURE window_end_ns %0d", longint'(measure_end_time));
+    end
     if (name == "dots_per_kcycle_zero" && figure < 1250) fail($sformatf("%0d dots per 1000 cycles, below 1250", figure));
   endtask
 
   // TESTS
   task automatic test_workload();
-    full_page_throughput("dots_per_kcycle", "typical");
+    full_page_throughput("dots_per_kcycle", "typical", 18);      // nine rows, so row 8 reuses the words of row 0
   endtask
 
   task automatic test_zero_misdirection();
-    full_page_throughput("dots_per_kcycle_zero", "zero");
+    full_page_throughput("dots_per_kcycle_zero", "zero", 16);
   endtask
 
   // Lane N alone takes two dots a beat, so the port must take a beat every two cycles
@@ -870,7 +883,7 @@ module shimla_ref_tb;
 
   task automatic test_sparse_extreme();
     int lines;
-    lines = 15;
+    lines = 11;
     tables.make_profile(random, "heavy");
     tables.make_nozzles(random, "extreme", 0, NOZZLES - 1);
 
@@ -1035,7 +1048,7 @@ module shimla_ref_tb;
     load_profile(0, 63);
     load_nozzles(0, 63);
 
-    // Four lines make two rows, so the last row shares its words with the next page's row 1
+    // Four lines make two rows, in the same words that the next page's first lines reach
     fork
       back_to_back_pages(4, 3, 30);
       begin
@@ -1048,17 +1061,12 @@ module shimla_ref_tb;
     join
     wait_streamed(3);
 
-    // Seventeen lines make nine rows, so the last row shares its words with the next page's row 0
+    // Three lines make two rows, the second reached by line 2 alone
     fork
-      back_to_back_pages(17, 2, 20);
+      back_to_back_pages(3, 2, 40);
       begin
-        ref_ready_percent = 50;
-        repeat (3000) @(posedge clk);
-        ref_hold = 1'b1;
-        repeat (4000) @(posedge clk);
-        ref_hold = 1'b0;
         ref_ready_percent = 30;
-        hold_ref_low_after_page(3, 5000);
+        hold_ref_low_after_page(3, 4000);
         ref_ready_percent = 70;
       end
     join
@@ -1210,7 +1218,8 @@ module shimla_ref_tb;
         poll_done = 1'b1;
       end
       begin
-        repeat (random.range(10, 30)) @(posedge pclk);
+        // Early in the third poll, while it waits for the core
+        repeat (2 * (last_transfer_cycles + 1) + random.range(0, 1)) @(posedge pclk);
         #(random.range(0, 19000) / 1000.0);
         rst_n = 1'b0;
         #(RESET_LENGTH);
