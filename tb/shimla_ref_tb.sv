@@ -226,7 +226,7 @@ module shimla_ref_tb;
     function void make_nozzles(Random random, string kind, int first, int last);
       for (int n = first; n <= last; n++) begin
         if (kind == "typical") nozzle[n] = entry(random.gauss(2.0), random.gauss(2.0), random.range(24, 40));
-        else if (kind == "zero") nozzle[n] = entry(0, 0, 32);
+        else if (kind == "zero") nozzle[n] = entry(0, 0, random.range(24, 40));
         else if (kind == "random") nozzle[n] = 16'(random.word());
         else begin
           int gain;
@@ -304,6 +304,7 @@ module shimla_ref_tb;
   end
 
   task automatic compute_page();
+    int saturated;
     int page;
     int lines;
     int rows;
@@ -354,12 +355,14 @@ module shimla_ref_tb;
       end
     end
 
+    saturated = 0;
     for (int r = 0; r < rows; r++) begin
       for (int g = 0; g < 512; g++) begin
         logic [31:0] word;
         for (int p = 0; p < 4; p++) begin
           int pixel;
           pixel = image[r * 2048 + 4 * g + p];
+          if (pixel > 255) saturated++;
           if (pixel > 255) pixel = 255;
           word[8 * p +: 8] = 8'(pixel);
         end
@@ -368,6 +371,7 @@ module shimla_ref_tb;
         expect_index.push_back(r * 512 + g);
       end
     end
+    note($sformatf("page %0d: %0d lines, %0d pixels above 255 before saturation", page, lines, saturated));
     pages_queued++;
   endtask
 

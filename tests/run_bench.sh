@@ -18,7 +18,8 @@ if [ $# -gt 0 ]; then
 fi
 
 # BUILD
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 2 \
+# Unset state starts random, as it does on a netlist
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 2 --x-assign unique --x-initial unique \
     --top-module shimla_ref_tb --Mdir "$out/obj" -o shimla_ref_tb \
     $files -f tests/bench.f > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
@@ -35,7 +36,7 @@ for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$out/${name//[=,]/_}.log"
   start=$(date +%s.%N)
-  "$out/obj/shimla_ref_tb" $plusargs +period_ns="$period" +verilator+quiet > "$log" 2>&1
+  "$out/obj/shimla_ref_tb" $plusargs +period_ns="$period" +verilator+quiet +verilator+rand+reset+2 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # The simulator's own closing lines start with a dash
