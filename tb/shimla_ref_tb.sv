@@ -1057,9 +1057,9 @@ module shimla_ref_tb;
       back_to_back_pages(4, 3, 30);
       begin
         ref_ready_percent = 50;
-        hold_ref_low_after_page(0, 3000);
+        hold_ref_low_after_page(0, 2000);
         ref_ready_percent = 20;
-        hold_ref_low_after_page(1, 1500);
+        hold_ref_low_after_page(1, 1000);
         ref_ready_percent = 60;
       end
     join
@@ -1070,15 +1070,32 @@ module shimla_ref_tb;
       back_to_back_pages(3, 2, 40);
       begin
         ref_ready_percent = 30;
-        hold_ref_low_after_page(3, 4000);
+        hold_ref_low_after_page(3, 2500);
         ref_ready_percent = 70;
       end
     join
     wait_streamed(5);
     apb_check(ADDR_PAGES, 32'h5, "PAGES after five pages");
 
+    // Eighteen lines with the stream held from line 9, so that row progress must hold the dots back once the
+    // output FIFO is full. Rows 8 and 0 share their words, and the stream shows any line that ran ahead.
+    apb_write(ADDR_LINES, 32'd18);
+    add_random_page(18, 20, 15, 0, 1023, 1);
+    ref_ready_percent = 100;
+    start_page();
+    wait_line(5, 9);
+    ref_hold = 1'b1;
+    repeat (4000) @(posedge clk);
+    note($sformatf("stream held for 4000 cycles from line 9: dots reached line %0d",
+                   (dot_cursor - page_first[5]) / BEATS));
+    ref_hold = 1'b0;
+    wait_line(5, 14);
+    ref_ready_percent = 25;
+    wait_streamed(6);
+
     // Pages of one and two lines
     ref_ready_percent = 40;
+    apb_check(ADDR_PAGES, 32'h6, "PAGES after six pages");
     for (int lines_small = 1; lines_small <= 2; lines_small++) begin
       add_random_page(lines_small, 50, 15, 0, 1023, 1);
       run_page(lines_small);
