@@ -132,3 +132,8 @@ test: $(TEST_TARGETS)
 
 clean-splat_bank:
 	rm -rf $(SPLAT_BANK_DIR)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash tests/ci.sh

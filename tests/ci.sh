@@ -1,0 +1,58 @@
+#!/bin/bash
+# Every landing: the sign-off's function and early checks, the flow at full size through detailed routing at both
+# levels with its layout judged against signoff/pending, equivalence, and the project's own checks.
+set -u
+cd "$(dirname "$0")/.."
+jobs=${CI_JOBS:-8}
+log=build/ci
+mkdir -p "$log"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" >"$log/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 25 "$log/$name.log"
+}
+
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@" -j "$jobs" --out "build/signoff/ci.$name"
+}
+
+# FUNCTION
+signoff_step shimla_ref.function signoff/shimla_ref.toml --only lock,design,bench,mutants
+signoff_step splat_bank.function signoff/splat_bank.toml --only lock,design,bench,mutants
+step checks-sim make checks-sim
+
+# PARTITION LAYOUT
+step splat_bank.flow make splat_bank
+signoff_step splat_bank.early signoff/splat_bank.toml --early build/splat_bank/4_place.def
+signoff_step splat_bank.layout signoff/splat_bank.toml --only placement,macros,grid,routing,antenna,slack,constrained,sdc
+step splat_bank.floorplan make check
+step splat_bank.equiv make equiv-splat_bank
+
+# TOP LAYOUT
+step shimla_ref.flow make shimla_ref
+signoff_step shimla_ref.early signoff/shimla_ref.toml --early build/shimla_ref/5_place.def
+step shimla_ref.channel make shimla_ref-channel
+step shimla_ref.equiv make equiv-shimla_ref
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name (build/ci/$name.log)"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
