@@ -1247,12 +1247,11 @@ module shimla_ref_tb;
         rst_n = 1'b1;
         if (!poll_done) fail("APB transfer waiting across the core reset did not end while rst_n was low");
       end
-    join_any
+    join
 
     // A write and a read from the first pclk cycle after rst_n rises
     apb_write(ADDR_LINES, 32'h3, 1'b1);
     apb_read_refused(ADDR_LINES, "read right after the core reset");
-    wait(poll_done);
     wait_ready();
     note("READY after the core reset");
     check_idle_registers(0, "after the core reset");
