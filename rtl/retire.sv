@@ -70,6 +70,8 @@ module retire
   end
 
   // PROGRESS INPUT REGISTERS
+  // The lanes clear lane_lines only at the edge at which they see page_start, so the counts are
+  // cleared here at that edge too. Otherwise the old page's count makes row 0 final at once.
   logic [LANES*LINES_W-1:0] lines_done;
   logic [3:0]               held;
 
@@ -78,7 +80,7 @@ module retire
       lines_done <= '0;
       held <= '0;
     end else begin
-      lines_done <= lane_lines;
+      lines_done <= page_start ? '0 : lane_lines;
       held <= lines_held;
     end
   end
