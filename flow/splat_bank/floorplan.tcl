@@ -214,6 +214,38 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
+# MACRO ROUTING RINGS
+# The router keeps only a layer's minimum spacing from a macro's obstruction, but the SRAMs' own Metal1 and Metal3
+# reach its edge as wide metal, which the kit spaces at up to 0.60 um (M1.e and M1.f, M3.e and M3.f). A routing
+# obstruction ring round every macro, on each layer that the macro obstructs whole, makes up the difference.
+set wide_spacing 0.60
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set layers {}
+  foreach obstruction [$master getObstructions] {
+    if {[$obstruction xMin] == 0 && [$obstruction yMin] == 0 &&
+        [$obstruction xMax] == [$master getWidth] && [$obstruction yMax] == [$master getHeight]} {
+      lappend layers [$obstruction getTechLayer]
+    }
+  }
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  foreach layer [lsort -unique $layers] {
+    set ring [expr {round($wide_spacing * $units) - [$layer getSpacing]}]
+    odb::dbObstruction_create $block $layer [expr {$x1 - $ring}] [expr {$y1 - $ring}] [expr {$x2 + $ring}] $y1
+    odb::dbObstruction_create $block $layer [expr {$x1 - $ring}] $y2 [expr {$x2 + $ring}] [expr {$y2 + $ring}]
+    odb::dbObstruction_create $block $layer [expr {$x1 - $ring}] $y1 $x1 $y2
+    odb::dbObstruction_create $block $layer $x2 $y1 [expr {$x2 + $ring}] $y2
+  }
+}
+puts "routing rings: [llength [$block getObstructions]] obstructions"
+
 # ROUTING LAYERS
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 run_hook floorplan
