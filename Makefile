@@ -26,6 +26,7 @@ export PDK_ROOT PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES TYP_LIB_F
 include tools/tools.mk
 -include flow/shimla_ref/rules.mk
 -include tools/checks.mk
+-include tools/equiv.mk
 
 STAGE := flow/common/stage.sh
 COMMON_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
