@@ -140,3 +140,65 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer in scan shift, so the tester drives the reset directly"
+
+# POWER
+# The top feeds the grid only where its TopMetal2 straps cross the TopMetal1 straps, so the drop is judged from
+# those crossings (u_part0's phase) and not over the whole length of every strap. The points are written by
+# flow/splat_bank/feed_points.tcl from the final DEF; write them again after a change of either grid.
+[power]
+sources.VDD = [
+  ["TopMetal1", 34.08, 45.20], ["TopMetal1", 84.08, 45.20], ["TopMetal1", 134.08, 45.20], ["TopMetal1", 184.08, 45.20], ["TopMetal1", 234.08, 45.20], ["TopMetal1", 284.08, 45.20], ["TopMetal1", 334.08, 45.20], ["TopMetal1", 384.08, 45.20], ["TopMetal1", 434.08, 45.20], ["TopMetal1", 484.08, 45.20], ["TopMetal1", 534.08, 45.20], ["TopMetal1", 584.08, 45.20], ["TopMetal1", 634.08, 45.20], ["TopMetal1", 684.08, 45.20], ["TopMetal1", 734.08, 45.20], ["TopMetal1", 784.08, 45.20], ["TopMetal1", 834.08, 45.20], ["TopMetal1", 884.08, 45.20], ["TopMetal1", 934.08, 45.20], ["TopMetal1", 984.08, 45.20], ["TopMetal1", 1034.08, 45.20],
+  ["TopMetal1", 34.08, 95.60], ["TopMetal1", 84.08, 95.60], ["TopMetal1", 134.08, 95.60], ["TopMetal1", 184.08, 95.60], ["TopMetal1", 234.08, 95.60], ["TopMetal1", 284.08, 95.60], ["TopMetal1", 334.08, 95.60], ["TopMetal1", 384.08, 95.60], ["TopMetal1", 434.08, 95.60], ["TopMetal1", 484.08, 95.60], ["TopMetal1", 534.08, 95.60], ["TopMetal1", 584.08, 95.60], ["TopMetal1", 634.08, 95.60], ["TopMetal1", 684.08, 95.60], ["TopMetal1", 734.08, 95.60], ["TopMetal1", 784.08, 95.60], ["TopMetal1", 834.08, 95.60], ["TopMetal1", 884.08, 95.60], ["TopMetal1", 934.08, 95.60], ["TopMetal1", 984.08, 95.60], ["TopMetal1", 1034.08, 95.60],
+  ["TopMetal1", 34.08, 146.00], ["TopMetal1", 84.08, 146.00], ["TopMetal1", 134.08, 146.00], ["TopMetal1", 184.08, 146.00], ["TopMetal1", 234.08, 146.00], ["TopMetal1", 284.08, 146.00], ["TopMetal1", 334.08, 146.00], ["TopMetal1", 384.08, 146.00], ["TopMetal1", 434.08, 146.00], ["TopMetal1", 484.08, 146.00], ["TopMetal1", 534.08, 146.00], ["TopMetal1", 584.08, 146.00], ["TopMetal1", 634.08, 146.00], ["TopMetal1", 684.08, 146.00], ["TopMetal1", 734.08, 146.00], ["TopMetal1", 784.08, 146.00], ["TopMetal1", 834.08, 146.00], ["TopMetal1", 884.08, 146.00], ["TopMetal1", 934.08, 146.00], ["TopMetal1", 984.08, 146.00], ["TopMetal1", 1034.08, 146.00],
+  ["TopMetal1", 34.08, 196.40], ["TopMetal1", 84.08, 196.40], ["TopMetal1", 134.08, 196.40], ["TopMetal1", 184.08, 196.40], ["TopMetal1", 234.08, 196.40], ["TopMetal1", 284.08, 196.40], ["TopMetal1", 334.08, 196.40], ["TopMetal1", 384.08, 196.40], ["TopMetal1", 434.08, 196.40], ["TopMetal1", 484.08, 196.40], ["TopMetal1", 534.08, 196.40], ["TopMetal1", 584.08, 196.40], ["TopMetal1", 634.08, 196.40], ["TopMetal1", 684.08, 196.40], ["TopMetal1", 734.08, 196.40], ["TopMetal1", 784.08, 196.40], ["TopMetal1", 834.08, 196.40], ["TopMetal1", 884.08, 196.40], ["TopMetal1", 934.08, 196.40], ["TopMetal1", 984.08, 196.40], ["TopMetal1", 1034.08, 196.40],
+  ["TopMetal1", 34.08, 246.80], ["TopMetal1", 84.08, 246.80], ["TopMetal1", 134.08, 246.80], ["TopMetal1", 184.08, 246.80], ["TopMetal1", 234.08, 246.80], ["TopMetal1", 284.08, 246.80], ["TopMetal1", 334.08, 246.80], ["TopMetal1", 384.08, 246.80], ["TopMetal1", 434.08, 246.80], ["TopMetal1", 484.08, 246.80], ["TopMetal1", 534.08, 246.80], ["TopMetal1", 584.08, 246.80], ["TopMetal1", 634.08, 246.80], ["TopMetal1", 684.08, 246.80], ["TopMetal1", 734.08, 246.80], ["TopMetal1", 784.08, 246.80], ["TopMetal1", 834.08, 246.80], ["TopMetal1", 884.08, 246.80], ["TopMetal1", 934.08, 246.80], ["TopMetal1", 984.08, 246.80], ["TopMetal1", 1034.08, 246.80],
+  ["TopMetal1", 34.08, 297.20], ["TopMetal1", 84.08, 297.20], ["TopMetal1", 134.08, 297.20], ["TopMetal1", 184.08, 297.20], ["TopMetal1", 234.08, 297.20], ["TopMetal1", 284.08, 297.20], ["TopMetal1", 334.08, 297.20], ["TopMetal1", 384.08, 297.20], ["TopMetal1", 434.08, 297.20], ["TopMetal1", 484.08, 297.20], ["TopMetal1", 534.08, 297.20], ["TopMetal1", 584.08, 297.20], ["TopMetal1", 634.08, 297.20], ["TopMetal1", 684.08, 297.20], ["TopMetal1", 734.08, 297.20], ["TopMetal1", 784.08, 297.20], ["TopMetal1", 834.08, 297.20], ["TopMetal1", 884.08, 297.20], ["TopMetal1", 934.08, 297.20], ["TopMetal1", 984.08, 297.20], ["TopMetal1", 1034.08, 297.20],
+  ["TopMetal1", 34.08, 347.60], ["TopMetal1", 84.08, 347.60], ["TopMetal1", 134.08, 347.60], ["TopMetal1", 184.08, 347.60], ["TopMetal1", 234.08, 347.60], ["TopMetal1", 284.08, 347.60], ["TopMetal1", 334.08, 347.60], ["TopMetal1", 384.08, 347.60], ["TopMetal1", 434.08, 347.60], ["TopMetal1", 484.08, 347.60], ["TopMetal1", 534.08, 347.60], ["TopMetal1", 584.08, 347.60], ["TopMetal1", 634.08, 347.60], ["TopMetal1", 684.08, 347.60], ["TopMetal1", 734.08, 347.60], ["TopMetal1", 784.08, 347.60], ["TopMetal1", 834.08, 347.60], ["TopMetal1", 884.08, 347.60], ["TopMetal1", 934.08, 347.60], ["TopMetal1", 984.08, 347.60], ["TopMetal1", 1034.08, 347.60],
+  ["TopMetal1", 34.08, 398.00], ["TopMetal1", 84.08, 398.00], ["TopMetal1", 134.08, 398.00], ["TopMetal1", 184.08, 398.00], ["TopMetal1", 234.08, 398.00], ["TopMetal1", 284.08, 398.00], ["TopMetal1", 334.08, 398.00], ["TopMetal1", 384.08, 398.00], ["TopMetal1", 434.08, 398.00], ["TopMetal1", 484.08, 398.00], ["TopMetal1", 534.08, 398.00], ["TopMetal1", 584.08, 398.00], ["TopMetal1", 634.08, 398.00], ["TopMetal1", 684.08, 398.00], ["TopMetal1", 734.08, 398.00], ["TopMetal1", 784.08, 398.00], ["TopMetal1", 834.08, 398.00], ["TopMetal1", 884.08, 398.00], ["TopMetal1", 934.08, 398.00], ["TopMetal1", 984.08, 398.00], ["TopMetal1", 1034.08, 398.00],
+  ["TopMetal1", 34.08, 448.40], ["TopMetal1", 84.08, 448.40], ["TopMetal1", 134.08, 448.40], ["TopMetal1", 184.08, 448.40], ["TopMetal1", 234.08, 448.40], ["TopMetal1", 284.08, 448.40], ["TopMetal1", 334.08, 448.40], ["TopMetal1", 384.08, 448.40], ["TopMetal1", 434.08, 448.40], ["TopMetal1", 484.08, 448.40], ["TopMetal1", 534.08, 448.40], ["TopMetal1", 584.08, 448.40], ["TopMetal1", 634.08, 448.40], ["TopMetal1", 684.08, 448.40], ["TopMetal1", 734.08, 448.40], ["TopMetal1", 784.08, 448.40], ["TopMetal1", 834.08, 448.40], ["TopMetal1", 884.08, 448.40], ["TopMetal1", 934.08, 448.40], ["TopMetal1", 984.08, 448.40], ["TopMetal1", 1034.08, 448.40],
+  ["TopMetal1", 34.08, 498.80], ["TopMetal1", 84.08, 498.80], ["TopMetal1", 134.08, 498.80], ["TopMetal1", 184.08, 498.80], ["TopMetal1", 234.08, 498.80], ["TopMetal1", 284.08, 498.80], ["TopMetal1", 334.08, 498.80], ["TopMetal1", 384.08, 498.80], ["TopMetal1", 434.08, 498.80], ["TopMetal1", 484.08, 498.80], ["TopMetal1", 534.08, 498.80], ["TopMetal1", 584.08, 498.80], ["TopMetal1", 634.08, 498.80], ["TopMetal1", 684.08, 498.80], ["TopMetal1", 734.08, 498.80], ["TopMetal1", 784.08, 498.80], ["TopMetal1", 834.08, 498.80], ["TopMetal1", 884.08, 498.80], ["TopMetal1", 934.08, 498.80], ["TopMetal1", 984.08, 498.80], ["TopMetal1", 1034.08, 498.80],
+  ["TopMetal1", 34.08, 549.20], ["TopMetal1", 84.08, 549.20], ["TopMetal1", 134.08, 549.20], ["TopMetal1", 184.08, 549.20], ["TopMetal1", 234.08, 549.20], ["TopMetal1", 284.08, 549.20], ["TopMetal1", 334.08, 549.20], ["TopMetal1", 384.08, 549.20], ["TopMetal1", 434.08, 549.20], ["TopMetal1", 484.08, 549.20], ["TopMetal1", 534.08, 549.20], ["TopMetal1", 584.08, 549.20], ["TopMetal1", 634.08, 549.20], ["TopMetal1", 684.08, 549.20], ["TopMetal1", 734.08, 549.20], ["TopMetal1", 784.08, 549.20], ["TopMetal1", 834.08, 549.20], ["TopMetal1", 884.08, 549.20], ["TopMetal1", 934.08, 549.20], ["TopMetal1", 984.08, 549.20], ["TopMetal1", 1034.08, 549.20],
+  ["TopMetal1", 34.08, 599.60], ["TopMetal1", 84.08, 599.60], ["TopMetal1", 134.08, 599.60], ["TopMetal1", 184.08, 599.60], ["TopMetal1", 234.08, 599.60], ["TopMetal1", 284.08, 599.60], ["TopMetal1", 334.08, 599.60], ["TopMetal1", 384.08, 599.60], ["TopMetal1", 434.08, 599.60], ["TopMetal1", 484.08, 599.60], ["TopMetal1", 534.08, 599.60], ["TopMetal1", 584.08, 599.60], ["TopMetal1", 634.08, 599.60], ["TopMetal1", 684.08, 599.60], ["TopMetal1", 734.08, 599.60], ["TopMetal1", 784.08, 599.60], ["TopMetal1", 834.08, 599.60], ["TopMetal1", 884.08, 599.60], ["TopMetal1", 934.08, 599.60], ["TopMetal1", 984.08, 599.60], ["TopMetal1", 1034.08, 599.60],
+  ["TopMetal1", 34.08, 650.00], ["TopMetal1", 84.08, 650.00], ["TopMetal1", 134.08, 650.00], ["TopMetal1", 184.08, 650.00], ["TopMetal1", 234.08, 650.00], ["TopMetal1", 284.08, 650.00], ["TopMetal1", 334.08, 650.00], ["TopMetal1", 384.08, 650.00], ["TopMetal1", 434.08, 650.00], ["TopMetal1", 484.08, 650.00], ["TopMetal1", 534.08, 650.00], ["TopMetal1", 584.08, 650.00], ["TopMetal1", 634.08, 650.00], ["TopMetal1", 684.08, 650.00], ["TopMetal1", 734.08, 650.00], ["TopMetal1", 784.08, 650.00], ["TopMetal1", 834.08, 650.00], ["TopMetal1", 884.08, 650.00], ["TopMetal1", 934.08, 650.00], ["TopMetal1", 984.08, 650.00], ["TopMetal1", 1034.08, 650.00],
+  ["TopMetal1", 34.08, 700.40], ["TopMetal1", 84.08, 700.40], ["TopMetal1", 134.08, 700.40], ["TopMetal1", 184.08, 700.40], ["TopMetal1", 234.08, 700.40], ["TopMetal1", 284.08, 700.40], ["TopMetal1", 334.08, 700.40], ["TopMetal1", 384.08, 700.40], ["TopMetal1", 434.08, 700.40], ["TopMetal1", 484.08, 700.40], ["TopMetal1", 534.08, 700.40], ["TopMetal1", 584.08, 700.40], ["TopMetal1", 634.08, 700.40], ["TopMetal1", 684.08, 700.40], ["TopMetal1", 734.08, 700.40], ["TopMetal1", 784.08, 700.40], ["TopMetal1", 834.08, 700.40], ["TopMetal1", 884.08, 700.40], ["TopMetal1", 934.08, 700.40], ["TopMetal1", 984.08, 700.40], ["TopMetal1", 1034.08, 700.40],
+  ["TopMetal1", 34.08, 750.80], ["TopMetal1", 84.08, 750.80], ["TopMetal1", 134.08, 750.80], ["TopMetal1", 184.08, 750.80], ["TopMetal1", 234.08, 750.80], ["TopMetal1", 284.08, 750.80], ["TopMetal1", 334.08, 750.80], ["TopMetal1", 384.08, 750.80], ["TopMetal1", 434.08, 750.80], ["TopMetal1", 484.08, 750.80], ["TopMetal1", 534.08, 750.80], ["TopMetal1", 584.08, 750.80], ["TopMetal1", 634.08, 750.80], ["TopMetal1", 684.08, 750.80], ["TopMetal1", 734.08, 750.80], ["TopMetal1", 784.08, 750.80], ["TopMetal1", 834.08, 750.80], ["TopMetal1", 884.08, 750.80], ["TopMetal1", 934.08, 750.80], ["TopMetal1", 984.08, 750.80], ["TopMetal1", 1034.08, 750.80],
+  ["TopMetal1", 34.08, 801.20], ["TopMetal1", 84.08, 801.20], ["TopMetal1", 134.08, 801.20], ["TopMetal1", 184.08, 801.20], ["TopMetal1", 234.08, 801.20], ["TopMetal1", 284.08, 801.20], ["TopMetal1", 334.08, 801.20], ["TopMetal1", 384.08, 801.20], ["TopMetal1", 434.08, 801.20], ["TopMetal1", 484.08, 801.20], ["TopMetal1", 534.08, 801.20], ["TopMetal1", 584.08, 801.20], ["TopMetal1", 634.08, 801.20], ["TopMetal1", 684.08, 801.20], ["TopMetal1", 734.08, 801.20], ["TopMetal1", 784.08, 801.20], ["TopMetal1", 834.08, 801.20], ["TopMetal1", 884.08, 801.20], ["TopMetal1", 934.08, 801.20], ["TopMetal1", 984.08, 801.20], ["TopMetal1", 1034.08, 801.20],
+  ["TopMetal1", 34.08, 851.60], ["TopMetal1", 84.08, 851.60], ["TopMetal1", 134.08, 851.60], ["TopMetal1", 184.08, 851.60], ["TopMetal1", 234.08, 851.60], ["TopMetal1", 284.08, 851.60], ["TopMetal1", 334.08, 851.60], ["TopMetal1", 384.08, 851.60], ["TopMetal1", 434.08, 851.60], ["TopMetal1", 484.08, 851.60], ["TopMetal1", 534.08, 851.60], ["TopMetal1", 584.08, 851.60], ["TopMetal1", 634.08, 851.60], ["TopMetal1", 684.08, 851.60], ["TopMetal1", 734.08, 851.60], ["TopMetal1", 784.08, 851.60], ["TopMetal1", 834.08, 851.60], ["TopMetal1", 884.08, 851.60], ["TopMetal1", 934.08, 851.60], ["TopMetal1", 984.08, 851.60], ["TopMetal1", 1034.08, 851.60],
+  ["TopMetal1", 34.08, 902.00], ["TopMetal1", 84.08, 902.00], ["TopMetal1", 134.08, 902.00], ["TopMetal1", 184.08, 902.00], ["TopMetal1", 234.08, 902.00], ["TopMetal1", 284.08, 902.00], ["TopMetal1", 334.08, 902.00], ["TopMetal1", 384.08, 902.00], ["TopMetal1", 434.08, 902.00], ["TopMetal1", 484.08, 902.00], ["TopMetal1", 534.08, 902.00], ["TopMetal1", 584.08, 902.00], ["TopMetal1", 634.08, 902.00], ["TopMetal1", 684.08, 902.00], ["TopMetal1", 734.08, 902.00], ["TopMetal1", 784.08, 902.00], ["TopMetal1", 834.08, 902.00], ["TopMetal1", 884.08, 902.00], ["TopMetal1", 934.08, 902.00], ["TopMetal1", 984.08, 902.00], ["TopMetal1", 1034.08, 902.00],
+  ["TopMetal1", 34.08, 952.40], ["TopMetal1", 84.08, 952.40], ["TopMetal1", 134.08, 952.40], ["TopMetal1", 184.08, 952.40], ["TopMetal1", 234.08, 952.40], ["TopMetal1", 284.08, 952.40], ["TopMetal1", 334.08, 952.40], ["TopMetal1", 384.08, 952.40], ["TopMetal1", 434.08, 952.40], ["TopMetal1", 484.08, 952.40], ["TopMetal1", 534.08, 952.40], ["TopMetal1", 584.08, 952.40], ["TopMetal1", 634.08, 952.40], ["TopMetal1", 684.08, 952.40], ["TopMetal1", 734.08, 952.40], ["TopMetal1", 784.08, 952.40], ["TopMetal1", 834.08, 952.40], ["TopMetal1", 884.08, 952.40], ["TopMetal1", 934.08, 952.40], ["TopMetal1", 984.08, 952.40], ["TopMetal1", 1034.08, 952.40],
+  ["TopMetal1", 34.08, 1002.80], ["TopMetal1", 84.08, 1002.80], ["TopMetal1", 134.08, 1002.80], ["TopMetal1", 184.08, 1002.80], ["TopMetal1", 234.08, 1002.80], ["TopMetal1", 284.08, 1002.80], ["TopMetal1", 334.08, 1002.80], ["TopMetal1", 384.08, 1002.80], ["TopMetal1", 434.08, 1002.80], ["TopMetal1", 484.08, 1002.80], ["TopMetal1", 534.08, 1002.80], ["TopMetal1", 584.08, 1002.80], ["TopMetal1", 634.08, 1002.80], ["TopMetal1", 684.08, 1002.80], ["TopMetal1", 734.08, 1002.80], ["TopMetal1", 784.08, 1002.80], ["TopMetal1", 834.08, 1002.80], ["TopMetal1", 884.08, 1002.80], ["TopMetal1", 934.08, 1002.80], ["TopMetal1", 984.08, 1002.80], ["TopMetal1", 1034.08, 1002.80],
+  ["TopMetal1", 34.08, 1053.20], ["TopMetal1", 84.08, 1053.20], ["TopMetal1", 134.08, 1053.20], ["TopMetal1", 184.08, 1053.20], ["TopMetal1", 234.08, 1053.20], ["TopMetal1", 284.08, 1053.20], ["TopMetal1", 334.08, 1053.20], ["TopMetal1", 384.08, 1053.20], ["TopMetal1", 434.08, 1053.20], ["TopMetal1", 484.08, 1053.20], ["TopMetal1", 534.08, 1053.20], ["TopMetal1", 584.08, 1053.20], ["TopMetal1", 634.08, 1053.20], ["TopMetal1", 684.08, 1053.20], ["TopMetal1", 734.08, 1053.20], ["TopMetal1", 784.08, 1053.20], ["TopMetal1", 834.08, 1053.20], ["TopMetal1", 884.08, 1053.20], ["TopMetal1", 934.08, 1053.20], ["TopMetal1", 984.08, 1053.20], ["TopMetal1", 1034.08, 1053.20],
+  ["TopMetal1", 34.08, 1103.60], ["TopMetal1", 84.08, 1103.60], ["TopMetal1", 134.08, 1103.60], ["TopMetal1", 184.08, 1103.60], ["TopMetal1", 234.08, 1103.60], ["TopMetal1", 284.08, 1103.60], ["TopMetal1", 334.08, 1103.60], ["TopMetal1", 384.08, 1103.60], ["TopMetal1", 434.08, 1103.60], ["TopMetal1", 484.08, 1103.60], ["TopMetal1", 534.08, 1103.60], ["TopMetal1", 584.08, 1103.60], ["TopMetal1", 634.08, 1103.60], ["TopMetal1", 684.08, 1103.60], ["TopMetal1", 734.08, 1103.60], ["TopMetal1", 784.08, 1103.60], ["TopMetal1", 834.08, 1103.60], ["TopMetal1", 884.08, 1103.60], ["TopMetal1", 934.08, 1103.60], ["TopMetal1", 984.08, 1103.60], ["TopMetal1", 1034.08, 1103.60],
+  ["TopMetal1", 34.08, 1154.00], ["TopMetal1", 84.08, 1154.00], ["TopMetal1", 134.08, 1154.00], ["TopMetal1", 184.08, 1154.00], ["TopMetal1", 234.08, 1154.00], ["TopMetal1", 284.08, 1154.00], ["TopMetal1", 334.08, 1154.00], ["TopMetal1", 384.08, 1154.00], ["TopMetal1", 434.08, 1154.00], ["TopMetal1", 484.08, 1154.00], ["TopMetal1", 534.08, 1154.00], ["TopMetal1", 584.08, 1154.00], ["TopMetal1", 634.08, 1154.00], ["TopMetal1", 684.08, 1154.00], ["TopMetal1", 734.08, 1154.00], ["TopMetal1", 784.08, 1154.00], ["TopMetal1", 834.08, 1154.00], ["TopMetal1", 884.08, 1154.00], ["TopMetal1", 934.08, 1154.00], ["TopMetal1", 984.08, 1154.00], ["TopMetal1", 1034.08, 1154.00],
+  ["TopMetal1", 34.08, 1204.40], ["TopMetal1", 84.08, 1204.40], ["TopMetal1", 134.08, 1204.40], ["TopMetal1", 184.08, 1204.40], ["TopMetal1", 234.08, 1204.40], ["TopMetal1", 284.08, 1204.40], ["TopMetal1", 334.08, 1204.40], ["TopMetal1", 384.08, 1204.40], ["TopMetal1", 434.08, 1204.40], ["TopMetal1", 484.08, 1204.40], ["TopMetal1", 534.08, 1204.40], ["TopMetal1", 584.08, 1204.40], ["TopMetal1", 634.08, 1204.40], ["TopMetal1", 684.08, 1204.40], ["TopMetal1", 734.08, 1204.40], ["TopMetal1", 784.08, 1204.40], ["TopMetal1", 834.08, 1204.40], ["TopMetal1", 884.08, 1204.40], ["TopMetal1", 934.08, 1204.40], ["TopMetal1", 984.08, 1204.40], ["TopMetal1", 1034.08, 1204.40],
+  ["TopMetal1", 34.08, 1254.80], ["TopMetal1", 84.08, 1254.80], ["TopMetal1", 134.08, 1254.80], ["TopMetal1", 184.08, 1254.80], ["TopMetal1", 234.08, 1254.80], ["TopMetal1", 284.08, 1254.80], ["TopMetal1", 334.08, 1254.80], ["TopMetal1", 384.08, 1254.80], ["TopMetal1", 434.08, 1254.80], ["TopMetal1", 484.08, 1254.80], ["TopMetal1", 534.08, 1254.80], ["TopMetal1", 584.08, 1254.80], ["TopMetal1", 634.08, 1254.80], ["TopMetal1", 684.08, 1254.80], ["TopMetal1", 734.08, 1254.80], ["TopMetal1", 784.08, 1254.80], ["TopMetal1", 834.08, 1254.80], ["TopMetal1", 884.08, 1254.80], ["TopMetal1", 934.08, 1254.80], ["TopMetal1", 984.08, 1254.80], ["TopMetal1", 1034.08, 1254.80],
+  ["TopMetal1", 34.08, 1305.20], ["TopMetal1", 84.08, 1305.20], ["TopMetal1", 134.08, 1305.20], ["TopMetal1", 184.08, 1305.20], ["TopMetal1", 234.08, 1305.20], ["TopMetal1", 284.08, 1305.20], ["TopMetal1", 334.08, 1305.20], ["TopMetal1", 384.08, 1305.20], ["TopMetal1", 434.08, 1305.20], ["TopMetal1", 484.08, 1305.20], ["TopMetal1", 534.08, 1305.20], ["TopMetal1", 584.08, 1305.20], ["TopMetal1", 634.08, 1305.20], ["TopMetal1", 684.08, 1305.20], ["TopMetal1", 734.08, 1305.20], ["TopMetal1", 784.08, 1305.20], ["TopMetal1", 834.08, 1305.20], ["TopMetal1", 884.08, 1305.20], ["TopMetal1", 934.08, 1305.20], ["TopMetal1", 984.08, 1305.20], ["TopMetal1", 1034.08, 1305.20],
+]
+sources.VSS = [
+  ["TopMetal1", 22.08, 20.00], ["TopMetal1", 72.08, 20.00], ["TopMetal1", 122.08, 20.00], ["TopMetal1", 172.08, 20.00], ["TopMetal1", 222.08, 20.00], ["TopMetal1", 272.08, 20.00], ["TopMetal1", 322.08, 20.00], ["TopMetal1", 372.08, 20.00], ["TopMetal1", 422.08, 20.00], ["TopMetal1", 472.08, 20.00], ["TopMetal1", 522.08, 20.00], ["TopMetal1", 572.08, 20.00], ["TopMetal1", 622.08, 20.00], ["TopMetal1", 672.08, 20.00], ["TopMetal1", 722.08, 20.00], ["TopMetal1", 772.08, 20.00], ["TopMetal1", 822.08, 20.00], ["TopMetal1", 872.08, 20.00], ["TopMetal1", 922.08, 20.00], ["TopMetal1", 972.08, 20.00], ["TopMetal1", 1022.08, 20.00], ["TopMetal1", 1072.08, 20.00],
+  ["TopMetal1", 22.08, 70.40], ["TopMetal1", 72.08, 70.40], ["TopMetal1", 122.08, 70.40], ["TopMetal1", 172.08, 70.40], ["TopMetal1", 222.08, 70.40], ["TopMetal1", 272.08, 70.40], ["TopMetal1", 322.08, 70.40], ["TopMetal1", 372.08, 70.40], ["TopMetal1", 422.08, 70.40], ["TopMetal1", 472.08, 70.40], ["TopMetal1", 522.08, 70.40], ["TopMetal1", 572.08, 70.40], ["TopMetal1", 622.08, 70.40], ["TopMetal1", 672.08, 70.40], ["TopMetal1", 722.08, 70.40], ["TopMetal1", 772.08, 70.40], ["TopMetal1", 822.08, 70.40], ["TopMetal1", 872.08, 70.40], ["TopMetal1", 922.08, 70.40], ["TopMetal1", 972.08, 70.40], ["TopMetal1", 1022.08, 70.40], ["TopMetal1", 1072.08, 70.40],
+  ["TopMetal1", 22.08, 120.80], ["TopMetal1", 72.08, 120.80], ["TopMetal1", 122.08, 120.80], ["TopMetal1", 172.08, 120.80], ["TopMetal1", 222.08, 120.80], ["TopMetal1", 272.08, 120.80], ["TopMetal1", 322.08, 120.80], ["TopMetal1", 372.08, 120.80], ["TopMetal1", 422.08, 120.80], ["TopMetal1", 472.08, 120.80], ["TopMetal1", 522.08, 120.80], ["TopMetal1", 572.08, 120.80], ["TopMetal1", 622.08, 120.80], ["TopMetal1", 672.08, 120.80], ["TopMetal1", 722.08, 120.80], ["TopMetal1", 772.08, 120.80], ["TopMetal1", 822.08, 120.80], ["TopMetal1", 872.08, 120.80], ["TopMetal1", 922.08, 120.80], ["TopMetal1", 972.08, 120.80], ["TopMetal1", 1022.08, 120.80], ["TopMetal1", 1072.08, 120.80],
+  ["TopMetal1", 22.08, 171.20], ["TopMetal1", 72.08, 171.20], ["TopMetal1", 122.08, 171.20], ["TopMetal1", 172.08, 171.20], ["TopMetal1", 222.08, 171.20], ["TopMetal1", 272.08, 171.20], ["TopMetal1", 322.08, 171.20], ["TopMetal1", 372.08, 171.20], ["TopMetal1", 422.08, 171.20], ["TopMetal1", 472.08, 171.20], ["TopMetal1", 522.08, 171.20], ["TopMetal1", 572.08, 171.20], ["TopMetal1", 622.08, 171.20], ["TopMetal1", 672.08, 171.20], ["TopMetal1", 722.08, 171.20], ["TopMetal1", 772.08, 171.20], ["TopMetal1", 822.08, 171.20], ["TopMetal1", 872.08, 171.20], ["TopMetal1", 922.08, 171.20], ["TopMetal1", 972.08, 171.20], ["TopMetal1", 1022.08, 171.20], ["TopMetal1", 1072.08, 171.20],
+  ["TopMetal1", 22.08, 221.60], ["TopMetal1", 72.08, 221.60], ["TopMetal1", 122.08, 221.60], ["TopMetal1", 172.08, 221.60], ["TopMetal1", 222.08, 221.60], ["TopMetal1", 272.08, 221.60], ["TopMetal1", 322.08, 221.60], ["TopMetal1", 372.08, 221.60], ["TopMetal1", 422.08, 221.60], ["TopMetal1", 472.08, 221.60], ["TopMetal1", 522.08, 221.60], ["TopMetal1", 572.08, 221.60], ["TopMetal1", 622.08, 221.60], ["TopMetal1", 672.08, 221.60], ["TopMetal1", 722.08, 221.60], ["TopMetal1", 772.08, 221.60], ["TopMetal1", 822.08, 221.60], ["TopMetal1", 872.08, 221.60], ["TopMetal1", 922.08, 221.60], ["TopMetal1", 972.08, 221.60], ["TopMetal1", 1022.08, 221.60], ["TopMetal1", 1072.08, 221.60],
+  ["TopMetal1", 22.08, 272.00], ["TopMetal1", 72.08, 272.00], ["TopMetal1", 122.08, 272.00], ["TopMetal1", 172.08, 272.00], ["TopMetal1", 222.08, 272.00], ["TopMetal1", 272.08, 272.00], ["TopMetal1", 322.08, 272.00], ["TopMetal1", 372.08, 272.00], ["TopMetal1", 422.08, 272.00], ["TopMetal1", 472.08, 272.00], ["TopMetal1", 522.08, 272.00], ["TopMetal1", 572.08, 272.00], ["TopMetal1", 622.08, 272.00], ["TopMetal1", 672.08, 272.00], ["TopMetal1", 722.08, 272.00], ["TopMetal1", 772.08, 272.00], ["TopMetal1", 822.08, 272.00], ["TopMetal1", 872.08, 272.00], ["TopMetal1", 922.08, 272.00], ["TopMetal1", 972.08, 272.00], ["TopMetal1", 1022.08, 272.00], ["TopMetal1", 1072.08, 272.00],
+  ["TopMetal1", 22.08, 322.40], ["TopMetal1", 72.08, 322.40], ["TopMetal1", 122.08, 322.40], ["TopMetal1", 172.08, 322.40], ["TopMetal1", 222.08, 322.40], ["TopMetal1", 272.08, 322.40], ["TopMetal1", 322.08, 322.40], ["TopMetal1", 372.08, 322.40], ["TopMetal1", 422.08, 322.40], ["TopMetal1", 472.08, 322.40], ["TopMetal1", 522.08, 322.40], ["TopMetal1", 572.08, 322.40], ["TopMetal1", 622.08, 322.40], ["TopMetal1", 672.08, 322.40], ["TopMetal1", 722.08, 322.40], ["TopMetal1", 772.08, 322.40], ["TopMetal1", 822.08, 322.40], ["TopMetal1", 872.08, 322.40], ["TopMetal1", 922.08, 322.40], ["TopMetal1", 972.08, 322.40], ["TopMetal1", 1022.08, 322.40], ["TopMetal1", 1072.08, 322.40],
+  ["TopMetal1", 22.08, 372.80], ["TopMetal1", 72.08, 372.80], ["TopMetal1", 122.08, 372.80], ["TopMetal1", 172.08, 372.80], ["TopMetal1", 222.08, 372.80], ["TopMetal1", 272.08, 372.80], ["TopMetal1", 322.08, 372.80], ["TopMetal1", 372.08, 372.80], ["TopMetal1", 422.08, 372.80], ["TopMetal1", 472.08, 372.80], ["TopMetal1", 522.08, 372.80], ["TopMetal1", 572.08, 372.80], ["TopMetal1", 622.08, 372.80], ["TopMetal1", 672.08, 372.80], ["TopMetal1", 722.08, 372.80], ["TopMetal1", 772.08, 372.80], ["TopMetal1", 822.08, 372.80], ["TopMetal1", 872.08, 372.80], ["TopMetal1", 922.08, 372.80], ["TopMetal1", 972.08, 372.80], ["TopMetal1", 1022.08, 372.80], ["TopMetal1", 1072.08, 372.80],
+  ["TopMetal1", 22.08, 423.20], ["TopMetal1", 72.08, 423.20], ["TopMetal1", 122.08, 423.20], ["TopMetal1", 172.08, 423.20], ["TopMetal1", 222.08, 423.20], ["TopMetal1", 272.08, 423.20], ["TopMetal1", 322.08, 423.20], ["TopMetal1", 372.08, 423.20], ["TopMetal1", 422.08, 423.20], ["TopMetal1", 472.08, 423.20], ["TopMetal1", 522.08, 423.20], ["TopMetal1", 572.08, 423.20], ["TopMetal1", 622.08, 423.20], ["TopMetal1", 672.08, 423.20], ["TopMetal1", 722.08, 423.20], ["TopMetal1", 772.08, 423.20], ["TopMetal1", 822.08, 423.20], ["TopMetal1", 872.08, 423.20], ["TopMetal1", 922.08, 423.20], ["TopMetal1", 972.08, 423.20], ["TopMetal1", 1022.08, 423.20], ["TopMetal1", 1072.08, 423.20],
+  ["TopMetal1", 22.08, 473.60], ["TopMetal1", 72.08, 473.60], ["TopMetal1", 122.08, 473.60], ["TopMetal1", 172.08, 473.60], ["TopMetal1", 222.08, 473.60], ["TopMetal1", 272.08, 473.60], ["TopMetal1", 322.08, 473.60], ["TopMetal1", 372.08, 473.60], ["TopMetal1", 422.08, 473.60], ["TopMetal1", 472.08, 473.60], ["TopMetal1", 522.08, 473.60], ["TopMetal1", 572.08, 473.60], ["TopMetal1", 622.08, 473.60], ["TopMetal1", 672.08, 473.60], ["TopMetal1", 722.08, 473.60], ["TopMetal1", 772.08, 473.60], ["TopMetal1", 822.08, 473.60], ["TopMetal1", 872.08, 473.60], ["TopMetal1", 922.08, 473.60], ["TopMetal1", 972.08, 473.60], ["TopMetal1", 1022.08, 473.60], ["TopMetal1", 1072.08, 473.60],
+  ["TopMetal1", 22.08, 524.00], ["TopMetal1", 72.08, 524.00], ["TopMetal1", 122.08, 524.00], ["TopMetal1", 172.08, 524.00], ["TopMetal1", 222.08, 524.00], ["TopMetal1", 272.08, 524.00], ["TopMetal1", 322.08, 524.00], ["TopMetal1", 372.08, 524.00], ["TopMetal1", 422.08, 524.00], ["TopMetal1", 472.08, 524.00], ["TopMetal1", 522.08, 524.00], ["TopMetal1", 572.08, 524.00], ["TopMetal1", 622.08, 524.00], ["TopMetal1", 672.08, 524.00], ["TopMetal1", 722.08, 524.00], ["TopMetal1", 772.08, 524.00], ["TopMetal1", 822.08, 524.00], ["TopMetal1", 872.08, 524.00], ["TopMetal1", 922.08, 524.00], ["TopMetal1", 972.08, 524.00], ["TopMetal1", 1022.08, 524.00], ["TopMetal1", 1072.08, 524.00],
+  ["TopMetal1", 22.08, 574.40], ["TopMetal1", 72.08, 574.40], ["TopMetal1", 122.08, 574.40], ["TopMetal1", 172.08, 574.40], ["TopMetal1", 222.08, 574.40], ["TopMetal1", 272.08, 574.40], ["TopMetal1", 322.08, 574.40], ["TopMetal1", 372.08, 574.40], ["TopMetal1", 422.08, 574.40], ["TopMetal1", 472.08, 574.40], ["TopMetal1", 522.08, 574.40], ["TopMetal1", 572.08, 574.40], ["TopMetal1", 622.08, 574.40], ["TopMetal1", 672.08, 574.40], ["TopMetal1", 722.08, 574.40], ["TopMetal1", 772.08, 574.40], ["TopMetal1", 822.08, 574.40], ["TopMetal1", 872.08, 574.40], ["TopMetal1", 922.08, 574.40], ["TopMetal1", 972.08, 574.40], ["TopMetal1", 1022.08, 574.40], ["TopMetal1", 1072.08, 574.40],
+  ["TopMetal1", 22.08, 624.80], ["TopMetal1", 72.08, 624.80], ["TopMetal1", 122.08, 624.80], ["TopMetal1", 172.08, 624.80], ["TopMetal1", 222.08, 624.80], ["TopMetal1", 272.08, 624.80], ["TopMetal1", 322.08, 624.80], ["TopMetal1", 372.08, 624.80], ["TopMetal1", 422.08, 624.80], ["TopMetal1", 472.08, 624.80], ["TopMetal1", 522.08, 624.80], ["TopMetal1", 572.08, 624.80], ["TopMetal1", 622.08, 624.80], ["TopMetal1", 672.08, 624.80], ["TopMetal1", 722.08, 624.80], ["TopMetal1", 772.08, 624.80], ["TopMetal1", 822.08, 624.80], ["TopMetal1", 872.08, 624.80], ["TopMetal1", 922.08, 624.80], ["TopMetal1", 972.08, 624.80], ["TopMetal1", 1022.08, 624.80], ["TopMetal1", 1072.08, 624.80],
+  ["TopMetal1", 22.08, 675.20], ["TopMetal1", 72.08, 675.20], ["TopMetal1", 122.08, 675.20], ["TopMetal1", 172.08, 675.20], ["TopMetal1", 222.08, 675.20], ["TopMetal1", 272.08, 675.20], ["TopMetal1", 322.08, 675.20], ["TopMetal1", 372.08, 675.20], ["TopMetal1", 422.08, 675.20], ["TopMetal1", 472.08, 675.20], ["TopMetal1", 522.08, 675.20], ["TopMetal1", 572.08, 675.20], ["TopMetal1", 622.08, 675.20], ["TopMetal1", 672.08, 675.20], ["TopMetal1", 722.08, 675.20], ["TopMetal1", 772.08, 675.20], ["TopMetal1", 822.08, 675.20], ["TopMetal1", 872.08, 675.20], ["TopMetal1", 922.08, 675.20], ["TopMetal1", 972.08, 675.20], ["TopMetal1", 1022.08, 675.20], ["TopMetal1", 1072.08, 675.20],
+  ["TopMetal1", 22.08, 725.60], ["TopMetal1", 72.08, 725.60], ["TopMetal1", 122.08, 725.60], ["TopMetal1", 172.08, 725.60], ["TopMetal1", 222.08, 725.60], ["TopMetal1", 272.08, 725.60], ["TopMetal1", 322.08, 725.60], ["TopMetal1", 372.08, 725.60], ["TopMetal1", 422.08, 725.60], ["TopMetal1", 472.08, 725.60], ["TopMetal1", 522.08, 725.60], ["TopMetal1", 572.08, 725.60], ["TopMetal1", 622.08, 725.60], ["TopMetal1", 672.08, 725.60], ["TopMetal1", 722.08, 725.60], ["TopMetal1", 772.08, 725.60], ["TopMetal1", 822.08, 725.60], ["TopMetal1", 872.08, 725.60], ["TopMetal1", 922.08, 725.60], ["TopMetal1", 972.08, 725.60], ["TopMetal1", 1022.08, 725.60], ["TopMetal1", 1072.08, 725.60],
+  ["TopMetal1", 22.08, 776.00], ["TopMetal1", 72.08, 776.00], ["TopMetal1", 122.08, 776.00], ["TopMetal1", 172.08, 776.00], ["TopMetal1", 222.08, 776.00], ["TopMetal1", 272.08, 776.00], ["TopMetal1", 322.08, 776.00], ["TopMetal1", 372.08, 776.00], ["TopMetal1", 422.08, 776.00], ["TopMetal1", 472.08, 776.00], ["TopMetal1", 522.08, 776.00], ["TopMetal1", 572.08, 776.00], ["TopMetal1", 622.08, 776.00], ["TopMetal1", 672.08, 776.00], ["TopMetal1", 722.08, 776.00], ["TopMetal1", 772.08, 776.00], ["TopMetal1", 822.08, 776.00], ["TopMetal1", 872.08, 776.00], ["TopMetal1", 922.08, 776.00], ["TopMetal1", 972.08, 776.00], ["TopMetal1", 1022.08, 776.00], ["TopMetal1", 1072.08, 776.00],
+  ["TopMetal1", 22.08, 826.40], ["TopMetal1", 72.08, 826.40], ["TopMetal1", 122.08, 826.40], ["TopMetal1", 172.08, 826.40], ["TopMetal1", 222.08, 826.40], ["TopMetal1", 272.08, 826.40], ["TopMetal1", 322.08, 826.40], ["TopMetal1", 372.08, 826.40], ["TopMetal1", 422.08, 826.40], ["TopMetal1", 472.08, 826.40], ["TopMetal1", 522.08, 826.40], ["TopMetal1", 572.08, 826.40], ["TopMetal1", 622.08, 826.40], ["TopMetal1", 672.08, 826.40], ["TopMetal1", 722.08, 826.40], ["TopMetal1", 772.08, 826.40], ["TopMetal1", 822.08, 826.40], ["TopMetal1", 872.08, 826.40], ["TopMetal1", 922.08, 826.40], ["TopMetal1", 972.08, 826.40], ["TopMetal1", 1022.08, 826.40], ["TopMetal1", 1072.08, 826.40],
+  ["TopMetal1", 22.08, 876.80], ["TopMetal1", 72.08, 876.80], ["TopMetal1", 122.08, 876.80], ["TopMetal1", 172.08, 876.80], ["TopMetal1", 222.08, 876.80], ["TopMetal1", 272.08, 876.80], ["TopMetal1", 322.08, 876.80], ["TopMetal1", 372.08, 876.80], ["TopMetal1", 422.08, 876.80], ["TopMetal1", 472.08, 876.80], ["TopMetal1", 522.08, 876.80], ["TopMetal1", 572.08, 876.80], ["TopMetal1", 622.08, 876.80], ["TopMetal1", 672.08, 876.80], ["TopMetal1", 722.08, 876.80], ["TopMetal1", 772.08, 876.80], ["TopMetal1", 822.08, 876.80], ["TopMetal1", 872.08, 876.80], ["TopMetal1", 922.08, 876.80], ["TopMetal1", 972.08, 876.80], ["TopMetal1", 1022.08, 876.80], ["TopMetal1", 1072.08, 876.80],
+  ["TopMetal1", 22.08, 927.20], ["TopMetal1", 72.08, 927.20], ["TopMetal1", 122.08, 927.20], ["TopMetal1", 172.08, 927.20], ["TopMetal1", 222.08, 927.20], ["TopMetal1", 272.08, 927.20], ["TopMetal1", 322.08, 927.20], ["TopMetal1", 372.08, 927.20], ["TopMetal1", 422.08, 927.20], ["TopMetal1", 472.08, 927.20], ["TopMetal1", 522.08, 927.20], ["TopMetal1", 572.08, 927.20], ["TopMetal1", 622.08, 927.20], ["TopMetal1", 672.08, 927.20], ["TopMetal1", 722.08, 927.20], ["TopMetal1", 772.08, 927.20], ["TopMetal1", 822.08, 927.20], ["TopMetal1", 872.08, 927.20], ["TopMetal1", 922.08, 927.20], ["TopMetal1", 972.08, 927.20], ["TopMetal1", 1022.08, 927.20], ["TopMetal1", 1072.08, 927.20],
+  ["TopMetal1", 22.08, 977.60], ["TopMetal1", 72.08, 977.60], ["TopMetal1", 122.08, 977.60], ["TopMetal1", 172.08, 977.60], ["TopMetal1", 222.08, 977.60], ["TopMetal1", 272.08, 977.60], ["TopMetal1", 322.08, 977.60], ["TopMetal1", 372.08, 977.60], ["TopMetal1", 422.08, 977.60], ["TopMetal1", 472.08, 977.60], ["TopMetal1", 522.08, 977.60], ["TopMetal1", 572.08, 977.60], ["TopMetal1", 622.08, 977.60], ["TopMetal1", 672.08, 977.60], ["TopMetal1", 722.08, 977.60], ["TopMetal1", 772.08, 977.60], ["TopMetal1", 822.08, 977.60], ["TopMetal1", 872.08, 977.60], ["TopMetal1", 922.08, 977.60], ["TopMetal1", 972.08, 977.60], ["TopMetal1", 1022.08, 977.60], ["TopMetal1", 1072.08, 977.60],
+  ["TopMetal1", 22.08, 1028.00], ["TopMetal1", 72.08, 1028.00], ["TopMetal1", 122.08, 1028.00], ["TopMetal1", 172.08, 1028.00], ["TopMetal1", 222.08, 1028.00], ["TopMetal1", 272.08, 1028.00], ["TopMetal1", 322.08, 1028.00], ["TopMetal1", 372.08, 1028.00], ["TopMetal1", 422.08, 1028.00], ["TopMetal1", 472.08, 1028.00], ["TopMetal1", 522.08, 1028.00], ["TopMetal1", 572.08, 1028.00], ["TopMetal1", 622.08, 1028.00], ["TopMetal1", 672.08, 1028.00], ["TopMetal1", 722.08, 1028.00], ["TopMetal1", 772.08, 1028.00], ["TopMetal1", 822.08, 1028.00], ["TopMetal1", 872.08, 1028.00], ["TopMetal1", 922.08, 1028.00], ["TopMetal1", 972.08, 1028.00], ["TopMetal1", 1022.08, 1028.00], ["TopMetal1", 1072.08, 1028.00],
+  ["TopMetal1", 22.08, 1078.40], ["TopMetal1", 72.08, 1078.40], ["TopMetal1", 122.08, 1078.40], ["TopMetal1", 172.08, 1078.40], ["TopMetal1", 222.08, 1078.40], ["TopMetal1", 272.08, 1078.40], ["TopMetal1", 322.08, 1078.40], ["TopMetal1", 372.08, 1078.40], ["TopMetal1", 422.08, 1078.40], ["TopMetal1", 472.08, 1078.40], ["TopMetal1", 522.08, 1078.40], ["TopMetal1", 572.08, 1078.40], ["TopMetal1", 622.08, 1078.40], ["TopMetal1", 672.08, 1078.40], ["TopMetal1", 722.08, 1078.40], ["TopMetal1", 772.08, 1078.40], ["TopMetal1", 822.08, 1078.40], ["TopMetal1", 872.08, 1078.40], ["TopMetal1", 922.08, 1078.40], ["TopMetal1", 972.08, 1078.40], ["TopMetal1", 1022.08, 1078.40], ["TopMetal1", 1072.08, 1078.40],
+  ["TopMetal1", 22.08, 1128.80], ["TopMetal1", 72.08, 1128.80], ["TopMetal1", 122.08, 1128.80], ["TopMetal1", 172.08, 1128.80], ["TopMetal1", 222.08, 1128.80], ["TopMetal1", 272.08, 1128.80], ["TopMetal1", 322.08, 1128.80], ["TopMetal1", 372.08, 1128.80], ["TopMetal1", 422.08, 1128.80], ["TopMetal1", 472.08, 1128.80], ["TopMetal1", 522.08, 1128.80], ["TopMetal1", 572.08, 1128.80], ["TopMetal1", 622.08, 1128.80], ["TopMetal1", 672.08, 1128.80], ["TopMetal1", 722.08, 1128.80], ["TopMetal1", 772.08, 1128.80], ["TopMetal1", 822.08, 1128.80], ["TopMetal1", 872.08, 1128.80], ["TopMetal1", 922.08, 1128.80], ["TopMetal1", 972.08, 1128.80], ["TopMetal1", 1022.08, 1128.80], ["TopMetal1", 1072.08, 1128.80],
+  ["TopMetal1", 22.08, 1179.20], ["TopMetal1", 72.08, 1179.20], ["TopMetal1", 122.08, 1179.20], ["TopMetal1", 172.08, 1179.20], ["TopMetal1", 222.08, 1179.20], ["TopMetal1", 272.08, 1179.20], ["TopMetal1", 322.08, 1179.20], ["TopMetal1", 372.08, 1179.20], ["TopMetal1", 422.08, 1179.20], ["TopMetal1", 472.08, 1179.20], ["TopMetal1", 522.08, 1179.20], ["TopMetal1", 572.08, 1179.20], ["TopMetal1", 622.08, 1179.20], ["TopMetal1", 672.08, 1179.20], ["TopMetal1", 722.08, 1179.20], ["TopMetal1", 772.08, 1179.20], ["TopMetal1", 822.08, 1179.20], ["TopMetal1", 872.08, 1179.20], ["TopMetal1", 922.08, 1179.20], ["TopMetal1", 972.08, 1179.20], ["TopMetal1", 1022.08, 1179.20], ["TopMetal1", 1072.08, 1179.20],
+  ["TopMetal1", 22.08, 1229.60], ["TopMetal1", 72.08, 1229.60], ["TopMetal1", 122.08, 1229.60], ["TopMetal1", 172.08, 1229.60], ["TopMetal1", 222.08, 1229.60], ["TopMetal1", 272.08, 1229.60], ["TopMetal1", 322.08, 1229.60], ["TopMetal1", 372.08, 1229.60], ["TopMetal1", 422.08, 1229.60], ["TopMetal1", 472.08, 1229.60], ["TopMetal1", 522.08, 1229.60], ["TopMetal1", 572.08, 1229.60], ["TopMetal1", 622.08, 1229.60], ["TopMetal1", 672.08, 1229.60], ["TopMetal1", 722.08, 1229.60], ["TopMetal1", 772.08, 1229.60], ["TopMetal1", 822.08, 1229.60], ["TopMetal1", 872.08, 1229.60], ["TopMetal1", 922.08, 1229.60], ["TopMetal1", 972.08, 1229.60], ["TopMetal1", 1022.08, 1229.60], ["TopMetal1", 1072.08, 1229.60],
+  ["TopMetal1", 22.08, 1280.00], ["TopMetal1", 72.08, 1280.00], ["TopMetal1", 122.08, 1280.00], ["TopMetal1", 172.08, 1280.00], ["TopMetal1", 222.08, 1280.00], ["TopMetal1", 272.08, 1280.00], ["TopMetal1", 322.08, 1280.00], ["TopMetal1", 372.08, 1280.00], ["TopMetal1", 422.08, 1280.00], ["TopMetal1", 472.08, 1280.00], ["TopMetal1", 522.08, 1280.00], ["TopMetal1", 572.08, 1280.00], ["TopMetal1", 622.08, 1280.00], ["TopMetal1", 672.08, 1280.00], ["TopMetal1", 722.08, 1280.00], ["TopMetal1", 772.08, 1280.00], ["TopMetal1", 822.08, 1280.00], ["TopMetal1", 872.08, 1280.00], ["TopMetal1", 922.08, 1280.00], ["TopMetal1", 972.08, 1280.00], ["TopMetal1", 1022.08, 1280.00], ["TopMetal1", 1072.08, 1280.00],
+]
