@@ -90,19 +90,21 @@ scan: scan-splat_bank scan-shimla_ref
 scan-splat_bank: splat_bank
 	@$(call scan_count,$(SCAN_DIR)/splat_bank,$(SPLAT_BANK_DIR)/final/splat_bank.v,)
 	@$(call scan_run,$(SCAN_DIR)/splat_bank,$(SPLAT_BANK_DIR)/final/splat_bank.v,$(SCAN_DIR)/splat_bank/plusargs.txt,,splat_bank) ; \
-	  grep -q '^exit 0$$' $(SCAN_DIR)/splat_bank/run.log && grep -q '^SCAN PASS$$' $(SCAN_DIR)/splat_bank/run.log
+	  grep -q '^exit 0$$' $(SCAN_DIR)/splat_bank/run.log && grep -q '^SCAN PASS$$' $(SCAN_DIR)/splat_bank/run.log || \
+	  { echo "SCAN FAIL splat_bank"; exit 1; }
 
 # The top's chains 0 to 7 pass the partitions' chains, so the top runs with the partition netlist.
 scan-shimla_ref: shimla_ref splat_bank
 	@$(call top_netlist,$(SCAN_DIR)/shimla_ref)
 	@$(call scan_count,$(SCAN_DIR)/shimla_ref,$(SCAN_DIR)/shimla_ref/netlist.v,$(SPLAT_BANK_DIR)/final/splat_bank.v)
 	@$(call scan_run,$(SCAN_DIR)/shimla_ref,$(SPLAT_BANK_DIR)/final/splat_bank.v $(SCAN_DIR)/shimla_ref/netlist.v,$(SCAN_DIR)/shimla_ref/plusargs.txt,+define+SCAN_TOP,shimla_ref) ; \
-	  grep -q '^exit 0$$' $(SCAN_DIR)/shimla_ref/run.log && grep -q '^SCAN PASS$$' $(SCAN_DIR)/shimla_ref/run.log
+	  grep -q '^exit 0$$' $(SCAN_DIR)/shimla_ref/run.log && grep -q '^SCAN PASS$$' $(SCAN_DIR)/shimla_ref/run.log || \
+	  { echo "SCAN FAIL shimla_ref"; exit 1; }
 
 # One link of partition chain 0 bypasses a flop in a copy of the netlist, against the good netlist's count.
 scan-fault: splat_bank
 	@$(call scan_count,$(SCAN_DIR)/fault,$(SPLAT_BANK_DIR)/final/splat_bank.v,)
-	@cd tests/scan && python3 break_link.py $(abspath $(SPLAT_BANK_DIR))/final/splat_bank.v $(abspath $(SCAN_DIR))/fault/netlist.v 0
+	@python3 tests/scan/break_link.py $(SPLAT_BANK_DIR)/final/splat_bank.v $(SCAN_DIR)/fault/netlist.v 0
 	@$(call scan_run,$(SCAN_DIR)/fault,$(SCAN_DIR)/fault/netlist.v,$(SCAN_DIR)/fault/plusargs.txt,,fault) ; \
 	  if grep -q '^exit 0$$' $(SCAN_DIR)/fault/run.log || grep -q '^SCAN PASS$$' $(SCAN_DIR)/fault/run.log; then \
 	    echo "FAULT NOT CAUGHT"; exit 1; fi ; \
