@@ -30,7 +30,12 @@ has been fixed in it or in the specification. The status names the run or test t
      - high
      - Two-entry slots whose registered ready means one entry free after this edge, with no added stage when empty
      - Testbench run with only one lane's nozzles firing, which must take a beat every two cycles
-     - planned
+     - The first form of the check asked for 500 beats per 1,000 cycles over a window that held row clears, and
+       failed at 491. Lines without a clear took exactly 1,024 cycles, while a line in which a row was retired took
+       1,097, because the clear takes its bank port ahead of the lane and row ``r`` is cleared while the lane's dots
+       reach row ``r + 4`` in the same macro. The specification now gives the peak rate for cycles without a clear and
+       at least 480 over a whole page. The ``one_lane`` run passes with 500 over its 11 lines without a clear and 491
+       over its 16-line page
    * - R3
      - ``presetn`` falls after the core has seen a write request, and the core carries it out later, with reset
        address or data

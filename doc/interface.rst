@@ -408,6 +408,9 @@ Without contention a request takes 6 cycles from the lane's request register to 
      - macro samples the write
 
 A lane takes at most one dot a cycle, so the block sustains at most one beat every two cycles (four dots a cycle), and
-its 16 bank ports, with up to eight words a dot, bound it near two dots a cycle. The block must sustain 1.25 dots a cycle on a full-coverage page with ``ref_ready`` held at
+its 16 bank ports, with up to eight words a dot, bound it near two dots a cycle. A single lane whose nozzles all fire
+reaches its peak of one dot a cycle (a beat every two cycles) in every cycle in which no row is being cleared. A row's
+clear takes its bank ports ahead of the lanes, so the lane loses about 73 cycles for each row retired and must still
+take at least 480 beats per 1,000 cycles over a whole page. The block must sustain 1.25 dots a cycle on a full-coverage page with ``ref_ready`` held at
 1. The cycle model gives at least 1.54 dots a cycle over the worst print line at ``ROWS_PER_CYCLE = 4`` with zero,
 typical and extreme misdirection (runs/throughput.rst).

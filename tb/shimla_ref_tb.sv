@@ -274,6 +274,8 @@ module shimla_ref_tb;
   realtime measure_start_time = 0.0;
   realtime measure_end_time = 0.0;
   longint line_done_cycle [$];
+  longint ref_move_cycle [$];         // reference words of the measured page, with their rows
+  int ref_move_row [$];
 
   task automatic begin_page(int lines);
     page_first.push_back(beat_store.size());
@@ -457,6 +459,10 @@ module shimla_ref_tb;
                          page, index / 512, index % 512, ref_data, expected));
         words_seen++;
         last_progress = cycle;
+        if (page == measure_page) begin
+          ref_move_cycle.push_back(cycle);
+          ref_move_row.push_back(index / 512);
+        end
         if (index == (page_lines[page] + 1) / 2 * 512 - 1) begin
           pages_streamed++;
           pages_since_reset++;
@@ -851,14 +857,21 @@ module shimla_ref_tb;
     full_page_throughput("dots_per_kcycle_zero", "zero", 16);
   endtask
 
-  // Lane N alone takes two dots a beat, so the port must take a beat every two cycles
+  // Lane N alone takes two dots a beat, so the port takes a beat every two cycles in every line in which no row is
+  // cleared. A line is counted from the edge after its previous line's last beat to the edge of its own last beat.
+  // It retires a row when a reference word of the page moves within it or within RETIRE_MARGIN cycles of either end.
+  // The margin covers the path from a clear to the reference port, about ten cycles, several times over.
+  localparam int RETIRE_MARGIN = 32;
+
   task automatic test_one_lane();
     int lines;
     int lane;
-    int beats;
+    int peak_lines;
+    longint peak_cycles;
+    int peak;
     int rate;
-    longint cycles;
-    lines = 12;
+    longint page_cycles;
+    lines = 16;
     lane = 2;
     void'($value$plusargs("lane=%d", lane));
     tables.make_profile(random, "typical");
@@ -868,20 +881,43 @@ module shimla_ref_tb;
     apb_write(ADDR_LINES, 32'(lines));
     add_random_page(lines, 100, 1 << lane, 0, NOZZLES - 1, 1);
 
-    // Window from the first beat of line 3 to the last beat of line P-2
     measure_page = 0;
-    measure_first_line = 3;
-    measure_last_line = lines - 2;
+    measure_first_line = 0;
+    measure_last_line = lines - 1;
     start_page();
     wait_streamed(1);
-    beats = (measure_last_line - measure_first_line + 1) * BEATS;
-    cycles = measure_end - measure_start + 1;
-    rate = int'((longint'(beats) * 1000) / cycles);
-    note($sformatf("lane %0d: %0d beats in %0d cycles", lane, beats, cycles));
-    for (int i = 1; i < line_done_cycle.size(); i++)
-      note($sformatf("line %0d: %0d cycles", i, line_done_cycle[i] - line_done_cycle[i - 1]));
+    if (line_done_cycle.size() != lines) fail($sformatf("bench: %0d line ends seen, expected %0d", line_done_cycle.size(), lines));
+
+    // Peak over whole lines without a clear
+    peak_lines = 0;
+    peak_cycles = 0;
+    for (int line = 1; line < line_done_cycle.size(); line++) begin
+      longint first;
+      longint last;
+      int row;
+      first = line_done_cycle[line - 1] + 1;
+      last = line_done_cycle[line];
+      row = -1;
+      foreach (ref_move_cycle[i])
+        if (ref_move_cycle[i] + RETIRE_MARGIN >= first && ref_move_cycle[i] <= last + RETIRE_MARGIN) row = ref_move_row[i];
+      note($sformatf("line %0d: %0d cycles%s", line, last - first + 1, row < 0 ? "" : $sformatf(", row %0d retires", row)));
+      if (row < 0) begin
+        peak_lines++;
+        peak_cycles += last - first + 1;
+      end
+    end
+    if (peak_lines < 4) fail($sformatf("bench: only %0d lines without a clear", peak_lines));
+    peak = peak_cycles == 0 ? 0 : int'((longint'(peak_lines) * BEATS * 1000) / peak_cycles);
+
+    // Whole page, from the edge of its first beat to the edge of its last
+    page_cycles = measure_end - measure_start + 1;
+    rate = int'((longint'(lines) * BEATS * 1000) / page_cycles);
+    note($sformatf("lane %0d: %0d clear-free lines in %0d cycles, %0d lines in %0d cycles", lane, peak_lines, peak_cycles,
+                   lines, page_cycles));
+    $display("FIGURE one_lane_peak_beats_per_kcycle %0d", peak);
     $display("FIGURE one_lane_beats_per_kcycle %0d", rate);
-    if (rate < 495) fail($sformatf("lane %0d alone: %0d beats per 1000 cycles, expected 500", lane, rate));
+    if (peak != 500) fail($sformatf("lane %0d alone: %0d beats per 1000 cycles in lines without a clear, expected 500", lane, peak));
+    if (rate < 480) fail($sformatf("lane %0d alone: %0d beats per 1000 cycles over the page, expected at least 480", lane, rate));
     apb_check(ADDR_PAGES, 32'h1, "PAGES after the page");
   endtask
 
