@@ -9,14 +9,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # FUNCTIONAL MODE
 # Scan enable and the test bypass of the reset synchronizers are held off in functional operation. The flow
-# leaves both free (flow_scan_free) and times them as inputs, so that timing repair also sees the shift paths
-# and buffers the enable.
-set test_inputs [get_ports {scan_en test_mode}]
+# leaves scan enable free (flow_scan_free) and times it as an input, so that timing repair also sees the shift
+# paths and buffers the enable.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
-  set_case_analysis 0 $test_inputs
+  set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_input_delay -clock core_clk -max 2.0 $test_inputs
-  set_input_delay -clock core_clk -min 0.0 $test_inputs
+  set_input_delay -clock core_clk -max 2.0 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
 }
 
 # PARTITION LANE INDEX
