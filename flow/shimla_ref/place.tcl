@@ -56,7 +56,10 @@ detailed_placement
 clear_channel $block $channel_boxes
 
 # Timing is repaired on legal places, so that legalization moves only the cells that the repair adds or sizes.
+# A second round of both repairs mends the slew and load of the buffers that the first timing repair adds.
 estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+repair_design
 repair_timing -setup -setup_margin 0.05
 
 # DETAILED PLACEMENT

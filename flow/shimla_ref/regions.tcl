@@ -35,6 +35,58 @@ proc matching {pattern} {
   return $found
 }
 
+# Grows a group by the logic that serves it alone: cells whose every load is in the group, and cells whose
+# every input comes from the group or from a broadcast net (such as the age reference, reset or scan enable).
+proc own_logic {insts rounds} {
+  set broadcast 64
+  set group [dict create]
+  foreach inst $insts {
+    dict set group [$inst getName] 1
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set found {}
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[dict exists $group [$cell getName]] || [[$cell getMaster] isBlock]} continue
+          if {[$cell findITerm CLK] ne "NULL"} continue
+          set inputs_ok 1
+          set loads_ok 1
+          foreach pin [$cell getITerms] {
+            set pin_net [$pin getNet]
+            if {$pin_net eq "NULL" || [$pin isSpecial]} continue
+            if {[$pin isInputSignal]} {
+              set driver [lindex [lmap d [$pin_net getITerms] { expr {[$d isOutputSignal] ? $d : [continue]} }] 0]
+              if {[llength [$pin_net getITerms]] <= $broadcast && ($driver eq "" || ![dict exists $group [[$driver getInst] getName]])} {
+                set inputs_ok 0
+              }
+            } elseif {[$pin isOutputSignal]} {
+              if {[llength [$pin_net getBTerms]]} {
+                set loads_ok 0
+              }
+              foreach load [$pin_net getITerms] {
+                if {[$load isInputSignal] && ![dict exists $group [[$load getInst] getName]]} {
+                  set loads_ok 0
+                }
+              }
+            }
+          }
+          if {$inputs_ok || $loads_ok} {
+            dict set group [$cell getName] 1
+            lappend found $cell
+          }
+        }
+      }
+    }
+    if {![llength $found]} break
+    lappend insts {*}$found
+  }
+  return $insts
+}
+
 # SPINE
 set block [ord::get_db_block]
 set west [[$block findInst u_part0] getBBox]
@@ -62,7 +114,7 @@ fence centre [list $spine_x0 $centre_y0 $spine_x1 $centre_y1] $insts
 # CROSSBAR SLOTS
 # Each slot stands in the spine beside its request path's pins, on its partition's side. A slot's box reaches
 # half-way to its neighbours' pins along the edge, and all of one side's boxes share the width that the fullest
-# of them needs. The boxes hold the slot's registers alone; the slot's few muxes sit beside them.
+# of them needs. A box holds the slot's registers with the muxes and compares that serve them alone.
 set slot_boxes {}
 foreach lane {0 1 2 3} {
   set partition [$block findInst u_part$lane]
@@ -78,7 +130,7 @@ foreach lane {0 1 2 3} {
       set box [$iterm getBBox]
       lappend pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set insts [matching "u_xbar.g_slot\[$slot\].u_slot.*"]
+    set insts [own_logic [matching "u_xbar.g_slot\[$slot\].u_slot.*"] 3]
     if {![llength $insts] || ![llength $pin_y]} {
       error "slot $slot: [llength $insts] cells, [llength $pin_y] pins"
     }

@@ -8,7 +8,7 @@ SHIMLA_REF_PARTITION_LEF ?= $(BUILD)/splat_bank/abstract/splat_bank.lef
 SHIMLA_REF_PARTITION_SLOW ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_slow.lib)
 SHIMLA_REF_PARTITION_FAST ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_fast.lib)
 SHIMLA_REF_SCRIPTS := flow/common/open.tcl flow/common/report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
-SHIMLA_REF_SPINE ?= 600
+SHIMLA_REF_SPINE ?= 900
 
 # The spine width is set at global route; changing it reruns the floorplan.
 shimla_ref_keys = $(SHIMLA_REF_DIR)/keys
@@ -23,7 +23,7 @@ shimla_ref_env = env DESIGN_NAME=shimla_ref \
 shimla_ref_views = $(SHIMLA_REF_PARTITION_LEF) $(SHIMLA_REF_PARTITION_SLOW) $(SHIMLA_REF_PARTITION_FAST)
 
 .PHONY: shimla_ref shimla_ref-synth shimla_ref-floorplan shimla_ref-scan shimla_ref-power shimla_ref-place \
-  shimla_ref-channel shimla_ref-picture shimla_ref-grt clean-shimla_ref
+  shimla_ref-channel shimla_ref-picture shimla_ref-grt shimla_ref-congestion clean-shimla_ref
 
 shimla_ref: shimla_ref-channel shimla_ref-picture
 
@@ -67,6 +67,7 @@ shimla_ref-place: shimla_ref-power
 shimla_ref-channel: shimla_ref-place
 	$(shimla_ref_env) DEF=$(SHIMLA_REF_DIR)/5_place.def $(ROUTER) flow/shimla_ref/channel.tcl
 
+# Placement density from the placed DEF, by OpenROAD's GUI without a display.
 shimla_ref-picture: shimla_ref-place
 	@mkdir -p runs
 	PARTITION_LEF=$(SHIMLA_REF_PARTITION_LEF) DEF=$(SHIMLA_REF_DIR)/5_place.def IMAGE=runs/shimla_ref_placed.png \
@@ -74,11 +75,17 @@ shimla_ref-picture: shimla_ref-place
 	  >$(shimla_ref_logs)/picture.log 2>&1 || (tail -20 $(shimla_ref_logs)/picture.log; exit 1)
 
 shimla_ref-grt: shimla_ref-place
-	@$(STAGE) $(shimla_ref_keys)/grt.key "$(SHIMLA_REF_DIR)/6_grt.odb" \
-	  "$(shimla_ref_keys)/place.key flow/shimla_ref/grt.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	@$(STAGE) $(shimla_ref_keys)/grt.key "$(SHIMLA_REF_DIR)/6_grt.odb $(SHIMLA_REF_DIR)/6_grt.def" \
+	  "$(shimla_ref_keys)/place.key flow/shimla_ref/grt.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
 	  $(shimla_ref_logs)/6_grt.log \
 	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/5_place.odb OUTPUT=$(SHIMLA_REF_DIR)/6_grt.odb \
 	  $(ROUTER) flow/shimla_ref/grt.tcl
+
+# The global router's congestion report drawn over the die.
+shimla_ref-congestion: shimla_ref-grt
+	@mkdir -p runs
+	python3 flow/shimla_ref/congestion_map.py $(SHIMLA_REF_DIR)/reports/6_grt_congestion.rpt $(SHIMLA_REF_DIR)/6_grt.def \
+	  $(SHIMLA_REF_PARTITION_LEF) runs/shimla_ref_congestion.png
 
 clean-shimla_ref:
 	rm -rf $(SHIMLA_REF_DIR)

@@ -1,0 +1,23 @@
+source flow/common/open.tcl
+set_thread_count 4
+
+# ROUTING LAYERS
+# Signals route up to TopMetal1. Metal2 and Metal3 keep a little more room for the pins' access; the spine's
+# width is judged from the overflow that this leaves.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+
+# GLOBAL ROUTE
+set reports $::env(REPORTS_DIR)
+global_route -allow_congestion -verbose -congestion_report_file $reports/6_grt_congestion.rpt
+run_hook grt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage 6_grt
+source flow/shimla_ref/report_paths.tcl
+
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
