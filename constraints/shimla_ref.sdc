@@ -26,6 +26,17 @@ foreach lane {0 1 2 3} {
   set_case_analysis [expr {$lane >> 1}] [get_pins "u_part$lane/lane_index\[1\]"]
 }
 
+# PARTITION TIED REQUEST BYTES
+# A partition ties the last byte of each odd request path's word to zero, because no weight reaches it, and its
+# abstract gives those pins no arcs. They are held constant, so the slot registers behind them are not left open.
+foreach lane {0 1 2 3} {
+  foreach path {1 3 5 7} {
+    for {set bit 24} {$bit < 32} {incr bit} {
+      set_case_analysis 0 [get_pins "u_part$lane/req_data\[[expr {32 * $path + $bit}]\]"]
+    }
+  }
+}
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
