@@ -43,12 +43,15 @@ signoff_step splat_bank.early signoff/splat_bank.toml --early build/splat_bank/4
 signoff_step splat_bank.layout signoff/splat_bank.toml --only placement,macros,grid,routing,antenna,slack,constrained,sdc
 step splat_bank.floorplan make check
 step splat_bank.equiv make equiv-splat_bank
+step splat_bank.scan make scan-splat_bank
+step planted-faults make equiv-fault scan-fault
 
 # TOP LAYOUT
 step shimla_ref.flow make shimla_ref
 signoff_step shimla_ref.early signoff/shimla_ref.toml --early build/shimla_ref/5_place.def
 step shimla_ref.channel make shimla_ref-channel
 step shimla_ref.equiv make equiv-shimla_ref
+step shimla_ref.scan make scan-shimla_ref
 
 echo
 for name in "${failures[@]}"; do
