@@ -1,4 +1,8 @@
-set_thread_count 6
+set threads 6
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # LIBRARIES
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -13,7 +17,14 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_slg
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # DESIGN
-read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
+# Hardened partitions stay instances, timed by their views where those exist.
+set boxes {}
+if {[info exists ::env(BLACKBOXES)]} {
+  foreach name $::env(BLACKBOXES) {
+    lappend boxes -blackbox $name
+  }
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$boxes {*}$::env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
