@@ -31,7 +31,7 @@ shimla_ref-synth:
 	@mkdir -p $(SHIMLA_REF_DIR)/reports
 	@$(STAGE) $(shimla_ref_keys)/synth.key "$(SHIMLA_REF_DIR)/1_synth.v" \
 	  "$(SHIMLA_REF_RTL) $(SHIMLA_REF_SDC) tools/synth.tcl" $(shimla_ref_logs)/1_synth.log \
-	  $(shimla_ref_env) RTL_FILES="$(SHIMLA_REF_RTL)" BLACKBOXES=splat_bank NETLIST=$(SHIMLA_REF_DIR)/1_synth.v \
+	  $(shimla_ref_env) RTL_FILES="$(SHIMLA_REF_RTL)" BLACKBOXES=splat_bank SYNTH_THREADS=4 NETLIST=$(SHIMLA_REF_DIR)/1_synth.v \
 	  SYNTH_STAGES=$(SHIMLA_REF_DIR)/synth_stages $(SYNTHESIZE)
 
 shimla_ref-floorplan: shimla_ref-synth
