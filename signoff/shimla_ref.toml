@@ -16,6 +16,47 @@ sdc = ["constraints/shimla_ref.sdc"]
 name = "shift"
 sdc = ["constraints/shimla_ref_shift.sdc"]
 
+# PORT BUDGETS
+# The stream and APB budgets of both modes are the specification's; the scan ports and the static test inputs
+# have budgets of their own.
+[[timing.port]]
+name = "dot_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ref_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
