@@ -115,11 +115,14 @@ foreach box $macro_boxes {
 cut_rows -halo_width_x $keepout -halo_width_y $keepout
 
 # PINS
-# Every pin is on the east edge, in Metal3, spread along its whole length in the order of the request paths.
-# From the inner corner (north): bank operations, retire data, request paths 0 to 7 each with its ready,
-# then dot stream, configuration, row progress and the lane index that the top ties. Clock, reset and test pins sit at the middle of the edge,
-# the centre of the clock sinks, which span the full height in the macro column and the channels; that gives
-# the shortest tree inside and the same wire from the die centre to every quadrant's partition.
+# Every pin is on the east edge, in Metal3, along its whole length. From the inner corner (north): bank operations
+# and retire data packed at the corner, beside the crossbar's output registers at the die centre; then request paths
+# 0 to 7, each with its ready, each spread over an equal share of the rest of the edge, so that the top's slot for
+# each path stands beside its pins and the slots fill the spine's length; then dot stream, configuration, row
+# progress and the lane index that the top ties, packed at the outer end. Clock, reset and test pins sit between
+# paths 3 and 4, at the middle of the edge, the centre of the clock sinks, which span the full height in the macro
+# column and the channels; that gives the shortest tree inside and the same wire from the die centre to every
+# quadrant's partition.
 proc bus_bits {block base} {
   set bits {}
   foreach bterm [$block getBTerms] {
@@ -137,14 +140,12 @@ proc field_bits {block base width index} {
   lrange [bus_bits $block $base] [expr {$width * $index}] [expr {$width * $index + $width - 1}]
 }
 
-set groups {}
 set bank_pins {}
 foreach macro {0 1 2 3} {
   lappend bank_pins {*}[field_bits $block bank_valid 1 $macro] {*}[field_bits $block bank_clear 1 $macro]
   lappend bank_pins {*}[field_bits $block bank_addr 8 $macro] {*}[field_bits $block bank_data 32 $macro]
 }
-lappend groups $bank_pins
-lappend groups [concat [bus_bits $block ret_valid] [bus_bits $block ret_data]]
+set groups [list packed $bank_pins packed [concat [bus_bits $block ret_valid] [bus_bits $block ret_data]]]
 set paths [llength [bus_bits $block req_valid]]
 set fields {req_valid 1 req_port 4 req_addr 8 req_data 32 req_tag 7 req_line 2 req_ready 1}
 for {set path 0} {$path < $paths} {incr path} {
@@ -152,45 +153,69 @@ for {set path 0} {$path < $paths} {incr path} {
   foreach {field width} $fields {
     lappend pins {*}[field_bits $block $field $width $path]
   }
-  lappend groups $pins
+  lappend groups spread $pins
   if {$path == $paths / 2 - 1} {
     set control {}
     foreach base {scan_in scan_en test_mode rst_n clk scan_out} {
       lappend control {*}[bus_bits $block $base]
     }
-    lappend groups $control
+    lappend groups packed $control
   }
 }
-lappend groups [concat [bus_bits $block dot_valid] [bus_bits $block dot_size] [bus_bits $block dot_ready]]
+lappend groups packed [concat [bus_bits $block dot_valid] [bus_bits $block dot_size] [bus_bits $block dot_ready]]
 set config {}
 foreach base {cfg_start cfg_lines cfg_valid cfg_write cfg_table cfg_addr cfg_upper cfg_wdata cfg_rvalid cfg_rdata} {
   lappend config {*}[bus_bits $block $base]
 }
-lappend groups $config
-lappend groups [concat [bus_bits $block lane_lines] [bus_bits $block lane_index]]
+lappend groups packed $config
+lappend groups packed [concat [bus_bits $block lane_lines] [bus_bits $block lane_index]]
 
-set placed [concat {*}$groups]
+set placed {}
+foreach {kind pins} $groups {
+  lappend placed {*}$pins
+}
 if {[llength [lsort -unique $placed]] != [llength [$block getBTerms]]} {
   set left [lmap bterm [$block getBTerms] { expr {[$bterm getName] in $placed ? [continue] : [$bterm getName]} }]
   error "pin order misses or repeats ports: $left"
 }
 
-# Pins stand on Metal3 tracks; groups are parted by four spare tracks.
+# Pins stand on Metal3 tracks, three tracks apart in a packed group, and groups are parted by four spare tracks.
+# The request paths share what the packed groups leave of the edge.
 set track 0.42
+set packed_pitch [expr {3 * $track}]
 set group_gap [expr {4 * $track}]
 set edge_low [expr {$margin_y + 2.0}]
 set edge_high [expr {$core_top - 2.0}]
-set spare [expr {$edge_high - $edge_low - ([llength $groups] - 1) * $group_gap}]
-set pitch [expr {floor($spare / [llength $placed] / $track) * $track}]
-puts [format "%d pins on the east edge at a pitch of %.2f um" [llength $placed] $pitch]
+set packed_length 0.0
+set spread_groups 0
+foreach {kind pins} $groups {
+  if {$kind eq "packed"} {
+    set packed_length [expr {$packed_length + [llength $pins] * $packed_pitch}]
+  } else {
+    incr spread_groups
+  }
+}
+set share [expr {($edge_high - $edge_low - $packed_length - ([llength $groups] / 2 - 1) * $group_gap) / $spread_groups}]
 set y [expr {round($edge_high / $track) * $track}]
-foreach pins $groups {
+foreach {kind pins} $groups {
+  if {$kind eq "packed"} {
+    set pitch $packed_pitch
+  } else {
+    set pitch [expr {floor($share / [llength $pins] / $track + 1e-6) * $track}]
+    set spread_pitch $pitch
+  }
+  set start $y
   foreach pin $pins {
     place_pin -pin_name $pin -layer Metal3 -location [list $die_width $y] -pin_size {0.8 0.2} -force_to_die_boundary
     set y [expr {$y - $pitch}]
   }
+  if {$kind eq "spread"} {
+    set y [expr {$start - floor($share / $track) * $track}]
+  }
   set y [expr {$y - $group_gap}]
 }
+puts [format "%d pins on the east edge, request pins %.2f um apart, %.2f um a path, down to %.2f um" \
+  [llength $placed] $spread_pitch $share [expr {$y + $group_gap}]]
 
 # POWER GRID
 # Cell rails on Metal1 rise to vertical TopMetal1 straps, which are the partition's supply pins. Over each SRAM,
