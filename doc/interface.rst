@@ -413,4 +413,6 @@ reaches its peak of one dot a cycle (a beat every two cycles) in every cycle in 
 clear takes its bank ports ahead of the lanes, so the lane loses about 73 cycles for each row retired and must still
 take at least 480 beats per 1,000 cycles over a whole page. The block must sustain 1.25 dots a cycle on a full-coverage page with ``ref_ready`` held at
 1. The cycle model gives at least 1.54 dots a cycle over the worst print line at ``ROWS_PER_CYCLE = 4`` with zero,
-typical and extreme misdirection (runs/throughput.rst).
+typical and extreme misdirection (runs/throughput.rst). The block must perform as that model does, so the testbench
+holds its full pages to within 3% of the model's steady mean (1.568 dots a cycle at zero and 1.596 at typical
+misdirection).

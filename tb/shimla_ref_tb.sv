@@ -804,7 +804,7 @@ module shimla_ref_tb;
     return int'((dots * 1000) / cycles);
   endfunction
 
-  task automatic full_page_throughput(string name, string kind, int lines);
+  task automatic full_page_throughput(string name, string kind, int lines, int model_figure);
     int figure;
     tables.make_profile(random, "typical");
     tables.make_nozzles(random, kind, 0, NOZZLES - 1);
@@ -845,16 +845,21 @@ module shimla_ref_tb;
       $display("FIGURE window_start_ns %0d", longint'(measure_start_time));
       $display("FIGURE window_end_ns %0d", longint'(measure_end_time));
     end
-    if (name == "dots_per_kcycle_zero" && figure < 1250) fail($sformatf("%0d dots per 1000 cycles, below 1250", figure));
+    if (figure < 1250) fail($sformatf("%0d dots per 1000 cycles, below 1250", figure));
+
+    // The arbitration must perform as the plan's cycle model of it does
+    if (figure < model_figure * 97 / 100 || figure > model_figure * 103 / 100)
+      fail($sformatf("%0d dots per 1000 cycles, more than 3%% from the cycle model's %0d", figure, model_figure));
   endtask
 
   // TESTS
   task automatic test_workload();
-    full_page_throughput("dots_per_kcycle", "typical", 18);      // nine rows, so row 8 reuses the words of row 0
+    // Nine rows, so row 8 reuses the words of row 0. The cycle model's steady mean is 1.596 dots a cycle.
+    full_page_throughput("dots_per_kcycle", "typical", 18, 1596);
   endtask
 
   task automatic test_zero_misdirection();
-    full_page_throughput("dots_per_kcycle_zero", "zero", 16);
+    full_page_throughput("dots_per_kcycle_zero", "zero", 16, 1568);
   endtask
 
   // Lane N alone takes two dots a beat, so the port takes a beat every two cycles in every line in which no row is
@@ -1270,6 +1275,8 @@ module shimla_ref_tb;
           polls++;
           if (!done) fail("STATUS poll cut off without presetn");
           else if (rst_n && slverr) fail("STATUS poll refused before the core reset");
+          else if (!slverr && data !== (STATUS_READY | STATUS_RUNNING))
+            fail($sformatf("STATUS poll across the core reset read %08h without pslverr", data));
         end
         note($sformatf("%0d polls, the last ended with pslverr %0d", polls, slverr));
         poll_done = 1'b1;
