@@ -69,47 +69,52 @@ module retire
     end
   end
 
-  // PROGRESS INPUT REGISTERS
-  // The lanes clear lane_lines only at the edge at which they see page_start, so the counts are
-  // cleared here at that edge too. Otherwise the old page's count makes row 0 final at once.
-  logic [LANES*LINES_W-1:0] lines_done;
-  logic [3:0]               held;
+  // SLOT LINE TAGS
+  logic [3:0] held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lines_done <= '0;
       held <= '0;
     end else begin
-      lines_done <= page_start ? '0 : lane_lines;
       held <= lines_held;
+    end
+  end
+
+  // PAGE LINES
+  // A copy beside the unit for the compares that run ahead of use. The first row's figures take
+  // page_lines itself, which may change with page_start.
+  logic [LINES_W-1:0] lines;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines <= '0;
+    end else begin
+      lines <= page_lines;
     end
   end
 
   // FINAL ROW
   // Row r is final once every lane has finished lines 0 to 2r+7 (or the page) and no slot still
   // holds a request of those lines; line 2r+8 is the only one that may still be in the slots.
-  logic              active;
-  logic              clearing;
+  logic               active;
+  logic               clearing;
   logic [LINES_W-1:0] row;
-  logic [8:0]        group;
-  logic [LINES_W:0]  page_rows;
-  logic [LINES_W:0]  row_reach;
-  logic              page_reached;
-  logic [LINES_W:0]  lines_needed;
-  logic [LANES-1:0]  lane_finished;
-  logic [3:0]        other_lines;
-  logic              slots_clear;
-  logic              row_final;
+  logic [8:0]         group;
+  logic               advance;                     // last clear of the row issues
+  logic [LINES_W:0]   lines_needed;                // min(2r+8, page lines)
+  logic               page_reached;                // page ends at or before line 2r+8
+  logic [LINES_W:0]   next_reach;                  // 2r+10
+  logic               next_page_reached;
+  logic [LINES_W:0]   row_end;                     // 2r+2
+  logic               last_row;
+  logic [3:0]         other_lines;
+  logic               slots_clear;
 
-  assign page_rows = ({1'b0, page_lines} + 1'b1) >> 1;
-  assign row_reach = {row, 1'b0} + 17'd8;
-  assign page_reached = {1'b0, page_lines} <= row_reach;
-  assign lines_needed = page_reached ? {1'b0, page_lines} : row_reach;
+  localparam logic [LINES_W:0] FIRST_REACH = (LINES_W+1)'(8);
+  localparam logic [LINES_W:0] FIRST_END = (LINES_W+1)'(2);
+  localparam logic [LINES_W:0] ROW_STEP = (LINES_W+1)'(2);
 
   always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      lane_finished[n] = {1'b0, lines_done[n*LINES_W +: LINES_W]} >= lines_needed;
-    end
     other_lines = 4'b1111;
     if (!page_reached) begin
       other_lines[{row[0], 1'b0}] = 1'b0;
@@ -117,17 +122,86 @@ module retire
   end
 
   assign slots_clear = (held & other_lines) == 4'b0000;
-  assign row_final = active & ~clearing & (&lane_finished) & slots_clear;
+
+  // The next row's compares run while this row is cleared, at least 512 cycles ahead of use.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_page_reached <= 1'b0;
+      last_row <= 1'b0;
+    end else begin
+      next_page_reached <= {1'b0, lines} <= next_reach;
+      last_row <= {1'b0, lines} <= row_end;
+    end
+  end
+
+  // The lane counts are compared as they arrive, against the line count that the row will need
+  // after this edge, split at bit 8. The lanes clear their counts only at the edge at which they
+  // see page_start, so the counts are taken as 0 at that edge. Otherwise the old page's count
+  // makes row 0 final at once.
+  logic [LINES_W:0] lines_needed_next;
+  logic             page_reached_next;
+  logic [LANES-1:0] high_above;
+  logic [LANES-1:0] high_equal;
+  logic [LANES-1:0] low_reached;
+  logic             row_final;
+
+  always_comb begin
+    lines_needed_next = lines_needed;
+    page_reached_next = page_reached;
+    if (page_start) begin
+      lines_needed_next = ({1'b0, page_lines} <= FIRST_REACH) ? {1'b0, page_lines} : FIRST_REACH;
+      page_reached_next = {1'b0, page_lines} <= FIRST_REACH;
+    end else if (advance) begin
+      lines_needed_next = next_page_reached ? {1'b0, lines} : next_reach;
+      page_reached_next = next_page_reached;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_needed <= FIRST_REACH;
+      page_reached <= 1'b0;
+      high_above <= '0;
+      high_equal <= '0;
+      low_reached <= '0;
+    end else begin
+      lines_needed <= lines_needed_next;
+      page_reached <= page_reached_next;
+      for (int n = 0; n < LANES; n++) begin
+        if (page_start) begin
+          high_above[n] <= 1'b0;
+          high_equal[n] <= lines_needed_next[LINES_W:8] == '0;
+          low_reached[n] <= lines_needed_next[7:0] == '0;
+        end else begin
+          high_above[n] <= {1'b0, lane_lines[n*LINES_W+8 +: LINES_W-8]} > lines_needed_next[LINES_W:8];
+          high_equal[n] <= {1'b0, lane_lines[n*LINES_W+8 +: LINES_W-8]} == lines_needed_next[LINES_W:8];
+          low_reached[n] <= lane_lines[n*LINES_W +: 8] >= lines_needed_next[7:0];
+        end
+      end
+    end
+  end
+
+  assign row_final = active & ~clearing & (&(high_above | (high_equal & low_reached))) & slots_clear;
 
   // ISSUE
   logic               issue;
   logic               room;
-  logic [COUNT_W-1:0] fifo_count;
-  logic [COUNT_W-1:0] in_flight;
+  logic               last_group;                  // group is 511
+  logic [COUNT_W-1:0] outstanding;
   logic               push;
 
-  assign room = (fifo_count + in_flight) < COUNT_W'(OUT_DEPTH);
+  assign room = outstanding < COUNT_W'(OUT_DEPTH);
   assign issue = clearing & room;
+  assign advance = issue & last_group;
+
+  // Words issued and not yet taken from the output FIFO, those still on their way back included
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + COUNT_W'(issue) - COUNT_W'(ref_valid & ref_ready);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,20 +210,29 @@ module retire
       row <= '0;
       group <= '0;
       page_done <= 1'b0;
+      last_group <= 1'b0;
+      next_reach <= FIRST_REACH + ROW_STEP;
+      row_end <= FIRST_END;
     end else begin
       page_done <= 1'b0;
       if (page_start) begin
         active <= 1'b1;
         row <= '0;
+        next_reach <= FIRST_REACH + ROW_STEP;
+        row_end <= FIRST_END;
       end else if (row_final) begin
         clearing <= 1'b1;
         group <= '0;
+        last_group <= 1'b0;
       end else if (issue) begin
         group <= group + 1'b1;
-        if (group == 9'd511) begin
+        last_group <= group == 9'd510;
+        if (advance) begin
           clearing <= 1'b0;
           row <= row + 1'b1;
-          if ({1'b0, row} + 1'b1 == page_rows) begin
+          next_reach <= next_reach + ROW_STEP;
+          row_end <= row_end + ROW_STEP;
+          if (last_row) begin
             active <= 1'b0;
             page_done <= 1'b1;
           end
@@ -198,14 +281,6 @@ module retire
 
   assign push = return_valid[RETURN_DELAY-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_flight <= '0;
-    end else begin
-      in_flight <= in_flight + COUNT_W'(issue) - COUNT_W'(push);
-    end
-  end
-
   // READ DATA REGISTERS AT THE PARTITION PINS
   logic [LANES*WORD_W-1:0] returned;
 
@@ -230,7 +305,8 @@ module retire
 
   // OUTPUT FIFO
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [COUNT_W-1:0] fifo_count_next;             // not needed here
+  logic [COUNT_W-1:0] fifo_count;                  // the issue counts its own words
+  logic [COUNT_W-1:0] fifo_count_next;
   /* verilator lint_on UNUSEDSIGNAL */
 
   sync_fifo #(

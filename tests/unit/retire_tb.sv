@@ -16,6 +16,7 @@ module retire_tb;
   logic                     ref_valid;
   logic [WORD_W-1:0]        ref_data;
   logic                     ref_ready = 1'b1;
+  logic [3:0]               lines_held = '0;
 
   retire dut (
     .clk          (clk),
@@ -27,7 +28,7 @@ module retire_tb;
     .page_done    (page_done),
     .window_ready (window_ready),
     .lane_lines   (lane_lines),
-    .lines_held   (4'b0000),
+    .lines_held   (lines_held),
     .clear_ports  (clear_ports),
     .clear_addr   (clear_addr),
     .ret_data     (ret_data),
@@ -50,9 +51,87 @@ module retire_tb;
   // unit reads the old page's count for one more cycle.
   logic [LINES_W-1:0] lines_target = '0;
 
+  // In a paced page each lane finishes its lines on its own, only as far as the row interlock
+  // lets it begin them, and a finished line stays in the slots for a few cycles.
+  bit paced = 1'b0;
+  int paced_lines = 0;
+  int lane_done [LANES];
+  int drain_end [int];
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
-      lane_lines[n*LINES_W +: LINES_W] <= page_start ? '0 : lines_target;
+      if (page_start) begin
+        lane_lines[n*LINES_W +: LINES_W] <= '0;
+      end else if (paced) begin
+        lane_lines[n*LINES_W +: LINES_W] <= LINES_W'(lane_done[n]);
+      end else begin
+        lane_lines[n*LINES_W +: LINES_W] <= lines_target;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (paced) begin
+      logic [3:0] tags;
+      for (int n = 0; n < LANES; n++) begin
+        if (lane_done[n] < paced_lines && lane_done[n] <= 2 * int'(rows_cleared) + 8 &&
+            $urandom_range(99) < 3) begin
+          int slowest;
+          lane_done[n]++;
+          slowest = lane_done[0];
+          for (int m = 1; m < LANES; m++) begin
+            if (lane_done[m] < slowest) begin
+              slowest = lane_done[m];
+            end
+          end
+          if (slowest == lane_done[n]) begin
+            drain_end[lane_done[n] - 1] = cycle + $urandom_range(12);
+          end
+        end
+      end
+      tags = '0;
+      for (int n = 0; n < LANES; n++) begin
+        if (lane_done[n] < paced_lines && lane_done[n] <= 2 * int'(rows_cleared) + 8) begin
+          tags[lane_done[n] % 4] = 1'b1;
+        end
+      end
+      foreach (drain_end[line]) begin
+        if (cycle < drain_end[line]) begin
+          tags[line % 4] = 1'b1;
+        end
+      end
+      lines_held <= tags;
+      ref_ready <= $urandom_range(99) < 70;
+    end
+  end
+
+  // PACED FINAL-ROW RULE
+  // At the first clear of row r every lane has finished line min(2r+8, P)-1 and every line that
+  // another tag could stand for has left the slots.
+  int row_clears = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && paced && (|clear_ports) && clear_ports != '1) begin
+      if (row_clears % GROUPS == 0) begin
+        int r;
+        int needed;
+        r = row_clears / GROUPS;
+        needed = (2 * r + 8 < paced_lines) ? 2 * r + 8 : paced_lines;
+        for (int n = 0; n < LANES; n++) begin
+          if (lane_done[n] < needed) begin
+            $error("row %0d cleared with lane %0d at %0d lines of %0d", r, n, lane_done[n], needed);
+            errors++;
+          end
+        end
+        foreach (drain_end[line]) begin
+          if (line < needed && (line % 4 != (2 * r + 8) % 4 || needed == paced_lines) &&
+              drain_end[line] > cycle) begin
+            $error("row %0d cleared while line %0d was still in the slots", r, line);
+            errors++;
+          end
+        end
+      end
+      row_clears++;
     end
   end
 
@@ -91,11 +170,15 @@ module retire_tb;
     return {8'(page + 1), 8'(row), 16'(group)};
   endfunction
 
+  task automatic fill_row(int page, int r);
+    for (int g = 0; g < GROUPS; g++) begin
+      bank[4*(g % 4) + r % 4][{1'(r / 4), 7'(g / 4)}] = word_of(page, r, g);
+    end
+  endtask
+
   task automatic fill_page(int page, int rows);
     for (int r = 0; r < rows; r++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        bank[4*(g % 4) + r % 4][{1'(r / 4), 7'(g / 4)}] = word_of(page, r, g);
-      end
+      fill_row(page, r);
     end
   endtask
 
@@ -184,6 +267,39 @@ module retire_tb;
     run_page(2, 3, 1'b1);
     run_page(3, 1, 1'b1);
     while (!page_done) @(posedge clk);
+
+    // A paced page of 21 lines, 11 rows, with the lanes apart and the stream stalled at random.
+    // Rows 8 to 10 reuse the words of rows 0 to 2, so they are filled once those are read.
+    repeat (8) @(posedge clk);
+    fill_page(4, 8);
+    for (int r = 0; r < 11; r++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        expected.push_back(word_of(4, r, g));
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      lane_done[n] = 0;
+    end
+    paced_lines = 21;
+    page_lines <= LINES_W'(21);
+    page_start <= 1'b1;
+    @(posedge clk);
+    page_start <= 1'b0;
+    paced = 1'b1;
+    for (int r = 0; r < 3; r++) begin
+      while (rows_cleared <= LINES_W'(r)) @(posedge clk);
+      repeat (8) @(posedge clk);
+      fill_row(4, r + 8);
+    end
+    while (!page_done) @(posedge clk);
+    repeat (4) @(posedge clk);
+    paced = 1'b0;
+    ref_ready <= 1'b1;
+    lines_held <= '0;
+    if (row_clears != 11 * GROUPS) begin
+      $error("%0d row clears in the paced page, expected %0d", row_clears, 11 * GROUPS);
+      errors++;
+    end
     repeat (40) @(posedge clk);
 
     if (expected.size() != 0) begin
