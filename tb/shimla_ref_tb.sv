@@ -1305,6 +1305,42 @@ module shimla_ref_tb;
     // A whole page after the reset
     add_random_page(lines, 60, 15, 0, 511, 1);
     run_page(lines);
+    reset_core_offsets();
+  endtask
+
+  // rst_n at every offset of a STATUS read, one clk period apart or less. The read either ends normally with
+  // READY, because the core answered before its reset, or ends with pslverr.
+  task automatic reset_core_offsets();
+    logic [31:0] data;
+    bit slverr;
+    bit done;
+    int cases;
+    int refused;
+    real span;
+    apb_read(ADDR_ID, data);
+    span = PCLK_PERIOD * (last_transfer_cycles + 2);
+    cases = 0;
+    refused = 0;
+    for (real offset = 0.5; offset < span; offset += clk_period * 0.9) begin
+      @(posedge pclk);
+      fork
+        apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, slverr, done);
+        begin
+          #(PCLK_PERIOD + offset);
+          rst_n = 1'b0;
+          #(RESET_LENGTH);
+          rst_n = 1'b1;
+        end
+      join
+      cases++;
+      if (slverr) refused++;
+      if (!done) fail($sformatf("STATUS read cut off by rst_n at %0.1f ns", offset));
+      else if (!slverr && data !== STATUS_READY)
+        fail($sformatf("STATUS read with rst_n at %0.1f ns read %08h without pslverr", offset, data));
+      wait_ready();
+    end
+    note($sformatf("%0d rst_n offsets over %0.1f ns, %0d reads refused", cases, span, refused));
+    check_idle_registers(0, "after the rst_n offsets");
   endtask
 
   // APB reset alone, in mid-traffic and at each offset of a transfer

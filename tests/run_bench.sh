@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds the top-level testbench in Verilator and runs every entry of the bench's plusargs, or the runs named.
 set -u
 cd "$(dirname "$0")/.."
 out=build/tb
