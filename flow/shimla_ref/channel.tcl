@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count 6
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {

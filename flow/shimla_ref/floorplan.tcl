@@ -1,5 +1,5 @@
 source flow/common/open.tcl
-set_thread_count 4
+set_thread_count 6
 set block [ord::get_db_block]
 
 # SIZES

@@ -1,5 +1,5 @@
 source flow/common/open.tcl
-set_thread_count 4
+set_thread_count 6
 
 # ROUTING LAYERS
 # Signals route up to TopMetal1. Metal2 and Metal3 keep a little more room for the pins' access; the spine's

@@ -1,7 +1,12 @@
 source flow/common/open.tcl
-set_thread_count 4
+set_thread_count 6
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# SYNTHESIS BUFFERS
+# Synthesis buffers the long nets before any cell has a place. Those trees go, so that the regions follow the
+# logic itself and repair buffers the nets on real distances.
+remove_buffers
 source flow/shimla_ref/regions.tcl
 
 # The clock gates stay as the RTL instantiates them.
@@ -44,7 +49,7 @@ source flow/shimla_ref/scan_stitch.tcl
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
-global_placement -incremental -timing_driven -density 0.6
+global_placement -incremental -timing_driven -routability_driven -density 0.6
 run_hook place
 
 # REPAIR

@@ -1,5 +1,5 @@
 source flow/common/open.tcl
-set_thread_count 4
+set_thread_count 6
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -37,11 +37,14 @@ proc matching {pattern} {
 
 # Grows a group by the logic that serves it alone: cells whose every load is in the group, and cells whose
 # every input comes from the group or from a broadcast net (such as the age reference, reset or scan enable).
+# A cell that an earlier group took stays with it.
+set claimed [dict create]
 proc own_logic {insts rounds} {
   set broadcast 64
   set group [dict create]
   foreach inst $insts {
     dict set group [$inst getName] 1
+    dict set ::claimed [$inst getName] 1
   }
   for {set round 0} {$round < $rounds} {incr round} {
     set found {}
@@ -51,7 +54,7 @@ proc own_logic {insts rounds} {
         if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} continue
         foreach other [$net getITerms] {
           set cell [$other getInst]
-          if {[dict exists $group [$cell getName]] || [[$cell getMaster] isBlock]} continue
+          if {[dict exists $::claimed [$cell getName]] || [[$cell getMaster] isBlock]} continue
           if {[$cell findITerm CLK] ne "NULL"} continue
           set inputs_ok 1
           set loads_ok 1
@@ -76,6 +79,7 @@ proc own_logic {insts rounds} {
           }
           if {$inputs_ok || $loads_ok} {
             dict set group [$cell getName] 1
+            dict set ::claimed [$cell getName] 1
             lappend found $cell
           }
         }
@@ -99,22 +103,109 @@ set channel_y1 [ord::dbu_to_microns [$north yMin]]
 set centre_x [expr {($spine_x0 + $spine_x1) / 2}]
 set centre_y [expr {($channel_y0 + $channel_y1) / 2}]
 
-# CENTRE
-# Arbiters, output registers, retire and dot input stand across the whole spine at the die centre, where the
-# channel meets it and the partitions' bank pins face it.
+# GROUPS
+# The slots take their own logic first, so that each keeps the head select of its entries; each slice of the
+# output stage then takes the select cells behind its registers.
 set region_density 0.7
+set slice_density 0.35
+set free_density 0.45
+set slot_groups {}
+for {set slot 0} {$slot < 32} {incr slot} {
+  lappend slot_groups [own_logic [matching "u_xbar.g_slot\[$slot\].u_slot.*"] 3]
+}
+
+# CROSSBAR SLICES
+# The output stage is cut by data byte: slice k holds the registers of data bits 8k to 8k+7 of all 16 bank ports,
+# so that each slot's data byte k runs to slice k alone. The address slice holds the bank addresses, valid and
+# clear bits. Only the registers are fenced, in a thin band across the spine; their selects are left free and
+# follow them into the rows that the layout keeps on both sides of the band, because a fence packs the selects'
+# pins too closely to route.
+set slice_fields {}
+foreach byte {0 1 address 2 3} {
+  if {$byte eq "address"} {
+    lappend slice_fields address [concat [matching {u_xbar.g_port[*].u_output.bank_addr*}] \
+      [matching {u_xbar.g_port[*].u_output.bank_valid*}] [matching {u_xbar.g_port[*].u_output.bank_clear*}]]
+  } else {
+    set registers {}
+    for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+      lappend registers {*}[matching "u_xbar.g_port\[*\].u_output.bank_data\[$bit\]*"]
+    }
+    lappend slice_fields data$byte $registers
+  }
+}
+set slice_groups {}
+foreach {name registers} $slice_fields {
+  set selects [lrange [own_logic $registers 12] [llength $registers] end]
+  lappend slice_groups $name $registers [cells_area $selects]
+}
+
+# CENTRE
+# The arbiters' pointers and the age reference stand in a fence across the channel. The arbiters' decode and
+# grant logic serves every slice and slot, so it belongs to no group: it stands in free rows on both sides of
+# that fence, which the layout below keeps for half of the free logic, between the channel and the slices.
+set centre_cells [concat [matching {u_xbar.g_port[*].u_arbiter.*}] [matching {u_xbar.age_reference*}] \
+  [matching {u_xbar.update_phase*}]]
+foreach inst $centre_cells {
+  dict set claimed [$inst getName] 1
+}
+
+# RETIRE AND DOT INPUT
+# Retire stands in the spine's middle just north of the crossbar, and the dot input just south of it, between
+# the slot columns.
+set retire_cells [own_logic [matching {u_retire.*}] 4]
+set dot_cells [own_logic [matching {u_dot_in.*}] 4]
+
+set free_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $claimed [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    lappend free_cells $inst
+  }
+}
+set free_area [cells_area $free_cells]
+puts [format "free logic: %d cells, %.0f um2" [llength $free_cells] $free_area]
+
+# APB
+# The APB slave and its reset synchronizer stand at the spine's south end, beside the APB pins.
 set spine_width [expr {$spine_x1 - $spine_x0}]
-set insts [concat [matching {u_xbar.g_port[*}] [matching {u_xbar.age_reference*}] [matching {u_xbar.update_phase*}] \
-  [matching {u_retire.*}] [matching {u_dot_in.*}]]
-set height [expr {[cells_area $insts] / ($region_density * $spine_width)}]
+set insts [own_logic [concat [matching {u_apb_slave.*}] [matching {u_apb_reset.*}]] 2]
+set apb_height [expr {max(20.0, [cells_area $insts] / ($region_density * $spine_width))}]
+set y0 [ord::dbu_to_microns [$west yMin]]
+fence apb [list $spine_x0 $y0 $spine_x1 [expr {$y0 + $apb_height}]] $insts
+
+# SPINE LAYOUT
+# From the channel outwards: the centre fence, free rows for half of the free logic, then the register bands of
+# slices 0, 1 and the address slice to the north and 2 and 3 to the south, each in the middle of the free rows
+# that its selects need, then the slots beside their pins out to the spine's ends. Retire and dot input take
+# the middle of the spine just beyond the slices.
+set free_share [expr {0.5 * $free_area / ($free_density * $spine_width) / 2}]
+set height [expr {max(4 * 3.78, [cells_area $centre_cells] / ($region_density * $spine_width))}]
 set centre_y0 [expr {$centre_y - $height / 2}]
 set centre_y1 [expr {$centre_y + $height / 2}]
-fence centre [list $spine_x0 $centre_y0 $spine_x1 $centre_y1] $insts
+fence centre [list $spine_x0 $centre_y0 $spine_x1 $centre_y1] $centre_cells
+set north_y [expr {$centre_y1 + $free_share}]
+set south_y [expr {$centre_y0 - $free_share}]
+foreach {name registers select_area} $slice_groups {
+  set band [expr {max(4 * 3.78, [cells_area $registers] / (0.5 * $spine_width))}]
+  set rows [expr {$select_area / ($slice_density * $spine_width)}]
+  if {$name in {data0 data1 address}} {
+    set y0 [expr {$north_y + $rows / 2}]
+    fence $name [list $spine_x0 $y0 $spine_x1 [expr {$y0 + $band}]] $registers
+    set north_y [expr {$y0 + $band + $rows / 2}]
+  } else {
+    set y1 [expr {$south_y - $rows / 2}]
+    fence $name [list $spine_x0 [expr {$y1 - $band}] $spine_x1 $y1] $registers
+    set south_y [expr {$y1 - $band - $rows / 2}]
+  }
+}
+set centre_y0 $south_y
+set centre_y1 $north_y
 
 # CROSSBAR SLOTS
-# Each slot stands in the spine beside its request path's pins, on its partition's side. A slot's box reaches
-# half-way to its neighbours' pins along the edge, and all of one side's boxes share the width that the fullest
-# of them needs. A box holds the slot's registers with the muxes and compares that serve them alone.
+# Each slot stands in the spine beside its request path's pins, on its partition's side. The slots of one
+# partition share the spine from the crossbar's centre to the spine's end in equal boxes, in the order of their
+# pins along the edge, and all of one side's boxes share the width that the fullest of them needs.
+set spine_y0 [expr {[ord::dbu_to_microns [$west yMin]] + $apb_height}]
+set spine_y1 [ord::dbu_to_microns [$north yMax]]
 set slot_boxes {}
 foreach lane {0 1 2 3} {
   set partition [$block findInst u_part$lane]
@@ -130,7 +221,7 @@ foreach lane {0 1 2 3} {
       set box [$iterm getBBox]
       lappend pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set insts [own_logic [matching "u_xbar.g_slot\[$slot\].u_slot.*"] 3]
+    set insts [lindex $slot_groups $slot]
     if {![llength $insts] || ![llength $pin_y]} {
       error "slot $slot: [llength $insts] cells, [llength $pin_y] pins"
     }
@@ -139,17 +230,17 @@ foreach lane {0 1 2 3} {
     lappend slots [list [expr {($low + $high) / 2}] $low $high $slot $insts]
   }
   set slots [lsort -real -index 0 $slots]
+  if {[lindex $slots 0 0] > $centre_y} {
+    set low $centre_y1
+    set high $spine_y1
+  } else {
+    set low $spine_y0
+    set high $centre_y0
+  }
+  set step [expr {($high - $low) / [llength $slots]}]
   set bounds {}
   for {set i 0} {$i < [llength $slots]} {incr i} {
-    lassign [lindex $slots $i] middle low high
-    set below [expr {$i > 0 ? ([lindex $slots $i-1 2] + $low) / 2 : $low - 10}]
-    set above [expr {$i < [llength $slots] - 1 ? ($high + [lindex $slots $i+1 1]) / 2 : $high + 10}]
-    if {$middle > $centre_y} {
-      set below [expr {max($below, $centre_y1)}]
-    } else {
-      set above [expr {min($above, $centre_y0)}]
-    }
-    lappend bounds [list $below $above]
+    lappend bounds [list [expr {$low + $i * $step}] [expr {$low + ($i + 1) * $step}]]
   }
   set column 0.0
   foreach slot $slots bound $bounds {
@@ -168,13 +259,21 @@ foreach lane {0 1 2 3} {
 foreach slot [lsort -dictionary -index 0 $slot_boxes] {
   fence {*}$slot
 }
-
-# APB
-# The APB slave and its reset synchronizer stand at the spine's south end, beside the APB pins.
-set insts [concat [matching {u_apb_slave.*}] [matching {u_apb_reset.*}]]
-set height [expr {max(20.0, [cells_area $insts] / ($region_density * $spine_width))}]
-set y0 [ord::dbu_to_microns [$west yMin]]
-fence apb [list $spine_x0 $y0 $spine_x1 [expr {$y0 + $height}]] $insts
+set middle_x0 $spine_x0
+set middle_x1 $spine_x1
+foreach slot $slot_boxes {
+  lassign [lindex $slot 1] x0 y0 x1 y1
+  if {$x0 == $spine_x0} {
+    set middle_x0 [expr {max($middle_x0, $x1)}]
+  } else {
+    set middle_x1 [expr {min($middle_x1, $x0)}]
+  }
+}
+set middle_width [expr {$middle_x1 - $middle_x0}]
+set height [expr {[cells_area $retire_cells] / ($region_density * $middle_width)}]
+fence retire [list $middle_x0 $centre_y1 $middle_x1 [expr {$centre_y1 + $height}]] $retire_cells
+set height [expr {[cells_area $dot_cells] / ($region_density * $middle_width)}]
+fence dot_in [list $middle_x0 [expr {$centre_y0 - $height}] $middle_x1 $centre_y0] $dot_cells
 
 # CHANNEL
 # The channel between north and south partitions carries only the stream wires and their buffers.
