@@ -143,6 +143,57 @@ with ``report_clock_latency -include_internal_latency``):
 The latest pin stays well under the partition's 2.3 ns. The SRAMs' clock pins arrive about 0.2 ns ahead of the
 registers' mean, which the plan does not intend, and that spread counts against the block's 0.7 ns of skew.
 
+Rerun after the pin spread
+--------------------------
+
+The request pins were then spread over the whole east edge (commit 9ecac9e), which changed the floorplan, so we ran
+the whole sign-off again on the rebuilt layout (build/signoff/splat_bank.full3). Every layout, timing and deck check
+passed, with setup slack 0.023 ns at the slow corner and hold slack 0.030 ns at the fast one. The bench failed two runs,
+and every check that needs the workload (coverage, mutants, gatesim, power, ir and the bench figures of record)
+failed with it::
+
+    fail run/test=workload: BENCH FAIL 795953.7 ns: 1732 dots per 1000 cycles, more than 3% from the cycle
+        model's 1596, after: FIGURE window_end_ns 736604
+    fail run/test=reset_core: BENCH FAIL 248155.5 ns: STATUS read with rst_n at 81.8 ns read 00000000 without
+        pslverr, after: [200429.5 ns] page 1: first word sent
+
+That run read uncommitted edits to the dot input, the retire unit and the top's bench, which were in progress in
+the working tree. A run from a clean checkout of the same commit with the same layout (build/signoff/splat_bank.head)
+passed every check (SIGNOFF PASS, with lock not applicable there because that checkout has no locked limits beside
+it; lock passed in the main tree's run). It kept the recorded figures within 2%, with 11.68 mW of power, 0.035% of drop
+on VDD, the same coverage and the same mutant counts. The failures are left to those edits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the pin spread (full)
+     - after (full3)
+   * - setup slack, slow corner
+     - 0.060 ns
+     - 0.023 ns
+   * - hold slack, fast corner
+     - 0.070 ns
+     - 0.030 ns
+   * - cell area
+     - 280,486 um2
+     - 278,770 um2
+   * - signal wire length
+     - 1.061 m
+     - 1.071 m
+   * - latest clock pin, slow corner, with derate
+     - 1.43 ns
+     - 1.55 ns
+   * - clock pin spread with the SRAMs, slow and fast
+     - 0.48 and 0.20 ns
+     - 0.47 and 0.19 ns
+   * - register arrival, slow corner
+     - 1.139 to 1.362 ns
+     - 1.282 to 1.477 ns
+   * - register arrival, fast corner
+     - 0.473 to 0.566 ns
+     - 0.536 to 0.625 ns
+
 Left unchecked
 --------------
 
