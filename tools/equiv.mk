@@ -83,9 +83,9 @@ scan_run = { $(SIMULATE) $(SIM_THREADS) $(SIM_MODELS) $(4) $(2) tests/scan/scan_
 scan_count = mkdir -p $(1) && python3 tests/scan/chains.py $(2) $(3) >$(1)/plusargs.txt 2>$(1)/chains.log || \
   { cat $(1)/chains.log; echo "SCAN FAIL: $(2) has no whole stitched chain (the flow stitches them at placement)"; exit 1; } ; cat $(1)/chains.log
 
-.PHONY: scan scan-splat_bank scan-shimla_ref scan-fault
+.PHONY: scan-sim scan-splat_bank scan-shimla_ref scan-fault
 
-scan: scan-splat_bank scan-shimla_ref
+scan-sim: scan-splat_bank scan-shimla_ref
 
 scan-splat_bank: splat_bank
 	@$(call scan_count,$(SCAN_DIR)/splat_bank,$(SPLAT_BANK_DIR)/final/splat_bank.v,)
