@@ -20,7 +20,7 @@ module apb_slave (
   output logic [31:0] hold_wdata,
   output logic        hold_write,
   input  logic        core_acknowledge,    // raw, from the core domain
-  input  logic [31:0] core_rdata,          // stable while the acknowledge is high
+  input  logic [31:0] core_rdata,          // stable from the acknowledge until the next request
   input  logic        core_error,
   input  logic        core_ready           // raw, from the core domain
 );
@@ -44,9 +44,10 @@ module apb_slave (
   );
 
   // TRANSFER STATES
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT_CORE,
+    CONFIRM,
     RESPOND,
     RELEASE
   } state_t;
@@ -96,16 +97,27 @@ module apb_slave (
         end
         WAIT_CORE: begin
           if (acknowledge) begin
-            pready <= 1'b1;
-            pslverr <= core_error;
-            prdata <= core_error ? '0 : core_rdata;
-            state <= RESPOND;
+            state <= CONFIRM;
           end else if (!ready) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
             prdata <= '0;
             state <= RESPOND;
           end
+        end
+        // A core reset drops the acknowledge and READY at once, but an acknowledge already in its
+        // synchronizer still arrives. Take the answer only if READY, sampled one edge after the
+        // acknowledge, is still 1, so that a core reset within a pclk period of the answer ends with an error.
+        CONFIRM: begin
+          pready <= 1'b1;
+          if (ready) begin
+            pslverr <= core_error;
+            prdata <= core_error ? '0 : core_rdata;
+          end else begin
+            pslverr <= 1'b1;
+            prdata <= '0;
+          end
+          state <= RESPOND;
         end
         RESPOND: begin
           if (done) begin

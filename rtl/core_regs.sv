@@ -231,6 +231,11 @@ module core_regs
 
   // RESPONSE
   logic waiting;
+  logic register_answer;
+  logic table_answer;
+
+  assign register_answer = apb_reset_n & execute & ~(table_access & ~write);
+  assign table_answer = apb_reset_n & waiting & (|(read_valid & read_target));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,8 +243,6 @@ module core_regs
       waiting <= 1'b0;
       read_target <= '0;
       acknowledge <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b0;
     end else if (!apb_reset_n) begin
       busy <= 1'b0;
       waiting <= 1'b0;
@@ -248,30 +251,37 @@ module core_regs
       if (capture) begin
         busy <= 1'b1;
       end
-      if (execute) begin
-        if (table_access && !write) begin
-          waiting <= 1'b1;
-          read_target <= table_target;
-        end else begin
-          acknowledge <= 1'b1;
-          response_error <= error;
-          response_data <= (error || write || !is_register) ? '0 : register_data;
-        end
+      if (execute && table_access && !write) begin
+        waiting <= 1'b1;
+        read_target <= table_target;
       end
-      if (waiting && (|(read_valid & read_target))) begin
+      if (register_answer) begin
+        acknowledge <= 1'b1;
+      end
+      if (table_answer) begin
         waiting <= 1'b0;
         acknowledge <= 1'b1;
-        response_error <= 1'b0;
-        for (int n = 0; n < LANES; n++) begin
-          if (read_target[n]) begin
-            response_data <= read_data[n];
-          end
-        end
       end
       if (acknowledge && !request) begin
         acknowledge <= 1'b0;
         busy <= 1'b0;
       end
+    end
+  end
+
+  // The answer is not reset. A core reset clears the acknowledge while it may still be crossing into
+  // pclk, and the slave must then read the answer that the acknowledge belongs to, not a reset value.
+  always_ff @(posedge clk) begin
+    if (table_answer) begin
+      response_error <= 1'b0;
+      for (int n = 0; n < LANES; n++) begin
+        if (read_target[n]) begin
+          response_data <= read_data[n];
+        end
+      end
+    end else if (register_answer) begin
+      response_error <= error;
+      response_data <= (error || write || !is_register) ? '0 : register_data;
     end
   end
 
