@@ -5,3 +5,4 @@ rtl/bit_sync.sv
 rtl/apb_slave.sv
 rtl/core_regs.sv
 tests/unit/apb_tb.sv
+tests/unit/sg13g2_slgcp_1.sv

@@ -255,6 +255,52 @@ module tb;
     #100;
     check("LINES reset by rst_n", 1'b0, 16'h000c, 0, 1'b0, 0);
 
+    // CORE RESET AT EVERY OFFSET OF A READ
+    // rst_n falls at one offset after another, 0.9 clk periods apart, from the setup phase of a STATUS read to
+    // past its end. The read ends either with the core's answer, given before the reset, or with pslverr.
+    begin
+      logic [31:0] read_data;
+      logic        error;
+      int          answered;
+      int          refused;
+      answered = 0;
+      refused = 0;
+      for (real offset = 0.5; offset < 180.0; offset += 5.8) begin
+        fork
+          transfer(1'b0, 16'h0008, 0, read_data, error);
+          begin
+            @(posedge pclk);
+            #(offset);
+            rst_n = 1'b0;
+            window_ready = 1'b0;
+            #100;
+            rst_n = 1'b1;
+          end
+        join
+        if (error) begin
+          refused++;
+          if (read_data !== 0) begin
+            $error("STATUS read refused at rst_n offset %0.1f ns returned %h", offset, read_data);
+            errors++;
+          end
+        end else begin
+          answered++;
+          if (read_data !== 32'h1) begin
+            $error("STATUS read with rst_n at offset %0.1f ns read %h without pslverr", offset, read_data);
+            errors++;
+          end
+        end
+        #200;
+        window_ready = 1'b1;
+        #200;
+      end
+      $display("%0d rst_n offsets, %0d reads answered, %0d refused", answered + refused, answered, refused);
+      if (answered == 0 || refused == 0) begin
+        $error("rst_n offsets gave %0d answered and %0d refused reads, expected both", answered, refused);
+        errors++;
+      end
+    end
+
     // PRESETN ALONE
     check("LINES before presetn", 1'b1, 16'h000c, 7, 1'b0, 0);
     presetn = 1'b0;
