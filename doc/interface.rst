@@ -277,6 +277,12 @@ to the core through a request and acknowledge handshake. It holds ``apb_pready``
 while the core acts, then raises it for one cycle with the response. The master holds address,
 data and direction until then, as APB requires. While the core is not READY the slave answers at once with
 ``apb_pslverr``. A transfer that is waiting for the core when READY falls ends with ``apb_pslverr``.
+The slave takes the core's answer one ``pclk`` edge after it sees the acknowledge, and only if READY is still 1
+there. So a core reset that falls up to one ``pclk`` period after the core's answer ends the transfer with
+``apb_pslverr``, and a later one leaves the core's own answer. A table write reaches its macro two ``clk`` cycles
+after the core answers, so a write that ends without error has always been carried out. A write that ends with
+``apb_pslverr`` because ``rst_n`` fell after the core took it may still have written its table word, which ``rst_n``
+keeps.
 
 Resets
 ------
@@ -376,8 +382,9 @@ Where requests meet
    * - ``presetn`` during a transfer
      - The transfer completes wholly or has no effect. It is never carried out with other address or data
    * - ``rst_n`` during a transfer
-     - ``apb_pslverr`` (or no response when ``presetn`` falls as well). Registers are reset. A table word being written
-       at the edge where ``rst_n`` falls is undefined
+     - ``apb_pslverr`` if ``rst_n`` falls before one ``pclk`` period after the core's answer, else the core's
+       answer (or no response when ``presetn`` falls as well). Registers are reset. A table word being written at
+       the edge where ``rst_n`` falls is undefined, and a refused table write may have taken effect
    * - A profile write
      - Goes to all four partitions in the same cycle. Reads come from partition 0
 
