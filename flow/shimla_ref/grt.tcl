@@ -11,12 +11,27 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
 # GLOBAL ROUTE
 set reports $::env(REPORTS_DIR)
-global_route -allow_congestion -verbose -congestion_report_file $reports/6_grt_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/7_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 7_grt_before_repair
+source flow/shimla_ref/report_paths.tcl
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.03
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_grt_congestion_repaired.rpt
 run_hook grt
+
+# ANTENNAS
+repair_antennas -ratio_margin 30
+check_placement -verbose
 
 # REPORTS
 estimate_parasitics -global_routing
-report_stage 6_grt
+report_stage 7_grt
 source flow/shimla_ref/report_paths.tcl
 
 write_db $::env(OUTPUT)

@@ -28,6 +28,29 @@ pdngen
 # TM2.bR
 # Measured here on the grid as built: TopMetal2 lines wider than 5 um need 5 um to a neighbour that runs beside
 # them for over 50 um.
+proc tm2_faults {lines} {
+  set wide_limit [ord::microns_to_dbu 5.0]
+  set run_limit [ord::microns_to_dbu 50.0]
+  set faults 0
+  foreach a $lines {
+    lassign $a ax0 ay0 ax1 ay1
+    foreach b $lines {
+      lassign $b bx0 by0 bx1 by1
+      if {$a eq $b} continue
+      set wide [expr {max(min($ax1 - $ax0, $ay1 - $ay0), min($bx1 - $bx0, $by1 - $by0)) > $wide_limit}]
+      if {!$wide} continue
+      set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      if {($run_x > $run_limit && $gap_y >= 0 && $gap_y < $wide_limit) || ($run_y > $run_limit && $gap_x >= 0 && $gap_x < $wide_limit)} {
+        incr faults
+      }
+    }
+  }
+  return $faults
+}
+
 set lines {}
 foreach net {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -37,28 +60,15 @@ foreach net {VDD VSS} {
     }
   }
 }
-set wide_limit [ord::microns_to_dbu 5.0]
-set run_limit [ord::microns_to_dbu 50.0]
-set faults 0
-foreach a $lines {
-  lassign $a ax0 ay0 ax1 ay1
-  foreach b $lines {
-    lassign $b bx0 by0 bx1 by1
-    if {$a eq $b} continue
-    set wide [expr {max(min($ax1 - $ax0, $ay1 - $ay0), min($bx1 - $bx0, $by1 - $by0)) > $wide_limit}]
-    if {!$wide} continue
-    set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
-    set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
-    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
-    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
-    if {($run_x > $run_limit && $gap_y >= 0 && $gap_y < $wide_limit) || ($run_y > $run_limit && $gap_x >= 0 && $gap_x < $wide_limit)} {
-      incr faults
-    }
-  }
-}
+set faults [tm2_faults $lines]
 puts "TM2.bR: [llength $lines] TopMetal2 supply lines, $faults pairs closer than 5 um"
-if {$faults} {
-  error "TopMetal2 lines break TM2.bR"
+
+# A planted pair must be caught, or the measure proves nothing: a 10 um strap 3 um from a 4 um one over 200 um.
+set planted [lmap value {0 0 10 200 13 0 17 200} {ord::microns_to_dbu $value}]
+set caught [tm2_faults [list [lrange $planted 0 3] [lrange $planted 4 7]]]
+puts "TM2.bR: planted pair, $caught pairs found"
+if {$faults || !$caught} {
+  error "TopMetal2 lines break TM2.bR, or the measure missed the planted pair"
 }
 
 run_hook power

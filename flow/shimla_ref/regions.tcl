@@ -108,7 +108,7 @@ set centre_y [expr {($channel_y0 + $channel_y1) / 2}]
 # output stage then takes the select cells behind its registers.
 set region_density 0.7
 set slice_density 0.35
-set free_density 0.45
+set free_density 0.35
 set slot_groups {}
 for {set slot 0} {$slot < 32} {incr slot} {
   lappend slot_groups [own_logic [matching "u_xbar.g_slot\[$slot\].u_slot.*"] 3]
@@ -140,11 +140,14 @@ foreach {name registers} $slice_fields {
 }
 
 # CENTRE
-# The arbiters' pointers and the age reference stand in a fence across the channel. The arbiters' decode and
-# grant logic serves every slice and slot, so it belongs to no group: it stands in free rows on both sides of
-# that fence, which the layout below keeps for half of the free logic, between the channel and the slices.
+# The arbiters' pointers, the age reference, the retire unit's clear registers, which mask every arbiter's
+# grants, and the core reset synchronizer, whose tree reaches the whole spine, stand in a fence across the
+# channel. The arbiters' decode and grant logic serves every slice and slot, so it belongs to no group: it
+# stands in free rows on both sides of that fence, which the layout below keeps for half of the free logic,
+# between the channel and the slices.
 set centre_cells [concat [matching {u_xbar.g_port[*].u_arbiter.*}] [matching {u_xbar.age_reference*}] \
-  [matching {u_xbar.update_phase*}]]
+  [matching {u_xbar.update_phase*}] [matching {u_retire.clear_ports*}] [matching {u_retire.clear_addr*}] \
+  [matching {u_core_reset.*}]]
 foreach inst $centre_cells {
   dict set claimed [$inst getName] 1
 }
@@ -152,7 +155,9 @@ foreach inst $centre_cells {
 # RETIRE AND DOT INPUT
 # Retire stands in the spine's middle just north of the crossbar, and the dot input just south of it, between
 # the slot columns.
-set retire_cells [own_logic [matching {u_retire.*}] 4]
+set retire_cells [own_logic [lmap inst [matching {u_retire.*}] {
+  expr {[dict exists $claimed [$inst getName]] ? [continue] : $inst}
+}] 4]
 set dot_cells [own_logic [matching {u_dot_in.*}] 4]
 
 set free_cells {}
@@ -270,9 +275,9 @@ foreach slot $slot_boxes {
   }
 }
 set middle_width [expr {$middle_x1 - $middle_x0}]
-set height [expr {[cells_area $retire_cells] / ($region_density * $middle_width)}]
+set height [expr {[cells_area $retire_cells] / ($slice_density * $middle_width)}]
 fence retire [list $middle_x0 $centre_y1 $middle_x1 [expr {$centre_y1 + $height}]] $retire_cells
-set height [expr {[cells_area $dot_cells] / ($region_density * $middle_width)}]
+set height [expr {[cells_area $dot_cells] / ($slice_density * $middle_width)}]
 fence dot_in [list $middle_x0 [expr {$centre_y0 - $height}] $middle_x1 $centre_y0] $dot_cells
 
 # CHANNEL

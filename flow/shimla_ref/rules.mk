@@ -23,9 +23,10 @@ shimla_ref_env = env DESIGN_NAME=shimla_ref \
 shimla_ref_views = $(SHIMLA_REF_PARTITION_LEF) $(SHIMLA_REF_PARTITION_SLOW) $(SHIMLA_REF_PARTITION_FAST)
 
 .PHONY: shimla_ref shimla_ref-synth shimla_ref-floorplan shimla_ref-scan shimla_ref-power shimla_ref-place \
-  shimla_ref-channel shimla_ref-picture shimla_ref-grt shimla_ref-congestion clean-shimla_ref
+  shimla_ref-channel shimla_ref-picture shimla_ref-cts shimla_ref-grt shimla_ref-congestion shimla_ref-route \
+  shimla_ref-final clean-shimla_ref
 
-shimla_ref: shimla_ref-channel shimla_ref-picture
+shimla_ref: shimla_ref-channel shimla_ref-picture shimla_ref-final
 
 shimla_ref-synth:
 	@mkdir -p $(SHIMLA_REF_DIR)/reports
@@ -74,18 +75,47 @@ shimla_ref-picture: shimla_ref-place
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/shimla_ref/picture.tcl \
 	  >$(shimla_ref_logs)/picture.log 2>&1 || (tail -20 $(shimla_ref_logs)/picture.log; exit 1)
 
-shimla_ref-grt: shimla_ref-place
-	@$(STAGE) $(shimla_ref_keys)/grt.key "$(SHIMLA_REF_DIR)/6_grt.odb $(SHIMLA_REF_DIR)/6_grt.def" \
-	  "$(shimla_ref_keys)/place.key flow/shimla_ref/grt.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
-	  $(shimla_ref_logs)/6_grt.log \
-	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/5_place.odb OUTPUT=$(SHIMLA_REF_DIR)/6_grt.odb \
+shimla_ref-cts: shimla_ref-place
+	@$(STAGE) $(shimla_ref_keys)/cts.key "$(SHIMLA_REF_DIR)/6_cts.odb" \
+	  "$(shimla_ref_keys)/place.key flow/shimla_ref/cts.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  $(shimla_ref_logs)/6_cts.log \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/5_place.odb OUTPUT=$(SHIMLA_REF_DIR)/6_cts.odb \
+	  $(ROUTER) flow/shimla_ref/cts.tcl
+
+shimla_ref-grt: shimla_ref-cts
+	@$(STAGE) $(shimla_ref_keys)/grt.key "$(SHIMLA_REF_DIR)/7_grt.odb $(SHIMLA_REF_DIR)/7_grt.def" \
+	  "$(shimla_ref_keys)/cts.key flow/shimla_ref/grt.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  $(shimla_ref_logs)/7_grt.log \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/6_cts.odb OUTPUT=$(SHIMLA_REF_DIR)/7_grt.odb CLOCK_TREE_BUILT=1 \
 	  $(ROUTER) flow/shimla_ref/grt.tcl
 
 # The global router's congestion report drawn over the die.
 shimla_ref-congestion: shimla_ref-grt
 	@mkdir -p runs
-	python3 flow/shimla_ref/congestion_map.py $(SHIMLA_REF_DIR)/reports/6_grt_congestion.rpt $(SHIMLA_REF_DIR)/6_grt.def \
+	python3 flow/shimla_ref/congestion_map.py $(SHIMLA_REF_DIR)/reports/7_grt_congestion.rpt $(SHIMLA_REF_DIR)/7_grt.def \
 	  $(SHIMLA_REF_PARTITION_LEF) runs/shimla_ref_congestion.png
+
+shimla_ref-route: shimla_ref-grt
+	@$(STAGE) $(shimla_ref_keys)/route.key "$(SHIMLA_REF_DIR)/8_route.odb" \
+	  "$(shimla_ref_keys)/grt.key flow/shimla_ref/route.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  $(shimla_ref_logs)/8_route.log \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/7_grt.odb OUTPUT=$(SHIMLA_REF_DIR)/8_route.odb CLOCK_TREE_BUILT=1 \
+	  $(ROUTER) flow/shimla_ref/route.tcl
+
+# Layout, netlist and parasitics, then the GDS: the cells' and the partitions' layouts under the router's DEF.
+# The partition's GDS carries its SRAMs.
+SHIMLA_REF_FINAL := $(SHIMLA_REF_DIR)/final
+shimla_ref-final: shimla_ref-route
+	@$(STAGE) $(shimla_ref_keys)/final.key "$(SHIMLA_REF_FINAL)/shimla_ref.def $(SHIMLA_REF_FINAL)/shimla_ref.v $(SHIMLA_REF_FINAL)/shimla_ref.spef" \
+	  "$(shimla_ref_keys)/route.key flow/shimla_ref/final.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  $(shimla_ref_logs)/9_final.log \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/8_route.odb OUTPUT=$(SHIMLA_REF_FINAL)/shimla_ref.odb CLOCK_TREE_BUILT=1 \
+	  $(ROUTER) flow/shimla_ref/final.tcl
+	@$(STAGE) $(shimla_ref_keys)/gds.key "$(SHIMLA_REF_FINAL)/shimla_ref.gds" \
+	  "$(shimla_ref_keys)/final.key flow/common/merge_gds.py $(SPLAT_BANK_GDS)" $(shimla_ref_logs)/9_gds.log \
+	  $(MERGE_GDS) -rd def_file=$(SHIMLA_REF_FINAL)/shimla_ref.def -rd out=$(SHIMLA_REF_FINAL)/shimla_ref.gds \
+	  -rd map_file=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(SC_LEF) $(SHIMLA_REF_PARTITION_LEF)" \
+	  -rd gds="$(SC_GDS) $(SPLAT_BANK_GDS)"
 
 clean-shimla_ref:
 	rm -rf $(SHIMLA_REF_DIR)
