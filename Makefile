@@ -27,6 +27,7 @@ include tools/tools.mk
 -include flow/shimla_ref/rules.mk
 -include tools/checks.mk
 -include tools/equiv.mk
+-include tools/flat.mk
 
 STAGE := flow/common/stage.sh
 COMMON_SCRIPTS := flow/common/open.tcl flow/common/report.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
@@ -138,3 +139,9 @@ clean-splat_bank:
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# SIGN-OFF
+# Not part of the landing check: every level is rebuilt and judged whole, which takes about an hour.
+.PHONY: signoff
+signoff:
+	bash tests/signoff.sh
