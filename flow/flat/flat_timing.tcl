@@ -1,0 +1,194 @@
+set corner $::env(CORNER)
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+set failures {}
+
+# One corner a session, as the sign-off times each corner, so that no figure mixes two corners.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# DESIGN
+# The partition enters as its routed netlist, under the top's netlist of the stage in use.
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier shimla_ref
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == splat_bank" *] {get_full_name $cell}]]
+puts "partitions: [join $partitions { }]"
+if {[llength $partitions] != 4} {
+  lappend failures "[llength $partitions] partition instances, not 4"
+}
+
+# CONSTRAINTS
+# The top's functional constraints. Scan enable and test mode are held at 0 by case analysis.
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc $::env(SDC_FILE)
+
+# PARASITICS
+# The constraints come first, because a load set after the parasitics is timed wrongly.
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $::env(PARTITION_SPEF)
+}
+puts "top parasitics: $::env(TOP_SOURCE)"
+puts "partition parasitics: $::env(PARTITION_SPEF)"
+
+# ANNOTATION
+# A driver whose net has no load (the unused read data of the write ports, the ignored address bits) has no
+# wire to annotate. It is listed apart. Every other unannotated driver fails the check.
+report_parasitic_annotation -report_unannotated > $reports/annotation_$corner.txt
+set unannotated {}
+set unloaded {}
+set listed 0
+set stream [open $reports/annotation_$corner.txt]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^Found ([0-9]+) unannotated drivers} $line -> found]} {
+    set listed 1
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set name [string map {\\ {}} $name]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  set loads {}
+  if {$net ne ""} {
+    set loads [lsearch -all -inline -not -exact [lmap other [get_pins -quiet -of_objects $net] {get_full_name $other}] $name]
+    lappend loads {*}[lsearch -all -inline -not -exact [lmap other [get_ports -quiet -of_objects $net] {get_full_name $other}] $name]
+  }
+  if {[llength $loads]} {
+    lappend unannotated $name
+  } else {
+    lappend unloaded $name
+  }
+}
+close $stream
+if {!$listed} {
+  lappend failures "no annotation count in $reports/annotation_$corner.txt"
+}
+puts "FIGURE flat_unannotated_nets_$corner [llength $unannotated]"
+puts "drivers without a load, not annotated: [llength $unloaded]"
+foreach name [lrange $unannotated 0 9] {
+  puts "  unannotated: $name"
+}
+if {[llength $unannotated]} {
+  lappend failures "[llength $unannotated] unannotated nets"
+}
+
+# SLACK
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 3 > $reports/setup_$corner.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 3 > $reports/hold_$corner.txt
+foreach {check side} {setup max hold min} {
+  set worst [sta::format_time [sta::worst_slack_cmd $side] 3]
+  set total [sta::format_time [sta::total_negative_slack_cmd $side] 3]
+  puts [format "FIGURE flat_%s_wns_ns_%s %.3f" $check $corner $worst]
+  puts [format "FIGURE flat_%s_tns_ns_%s %.3f" $check $corner $total]
+  if {$worst < 0} {
+    lappend failures [format "%s slack %.3f ns" $check $worst]
+  }
+}
+
+# PARTITION EDGE
+# Worst paths into the partitions through their inputs and out of them through their outputs, clock pins aside.
+set partition_inputs [get_pins -filter "direction == input" [lmap partition $partitions {string cat $partition /*}]]
+set partition_inputs [lsearch -all -inline -not -glob [lmap pin $partition_inputs {get_full_name $pin}] */clk]
+set partition_outputs [lmap pin [get_pins -filter "direction == output" [lmap partition $partitions {string cat $partition /*}]] {get_full_name $pin}]
+# Each is reported once from any start and once from registers alone, since ports often lead the first list.
+set registers [all_registers -clock core_clk]
+foreach {direction pins} [list top_to_partition $partition_inputs partition_to_top $partition_outputs] {
+  foreach {check side} {setup max hold min} {
+    foreach {start from} [list any {} registers [list -from $registers]] {
+      set report $reports/${direction}_${check}_${start}_$corner.txt
+      report_checks -path_delay $side {*}$from -through [get_pins $pins] -group_path_count 10 -endpoint_path_count 1 \
+        -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $report
+      set path [lindex [find_timing_paths -path_delay $side {*}$from -through [get_pins $pins] -sort_by_slack] 0]
+      if {$path eq ""} {
+        lappend failures "no timed $check path $direction from $start"
+        continue
+      }
+      puts [format "edge %-16s %-5s %-9s slack %7.3f ns, %s to %s" $direction $check $start [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+if {[llength $failures]} {
+  puts "FLAT TIMING FAIL $corner: [join $failures {; }]"
+} else {
+  puts "FLAT TIMING PASS $corner"
+}
+set timing_failures [llength $failures]
+
+# CLOCK ARRIVALS
+# Every flop and SRAM clock pin of core_clk on both levels, from the clk port. The spread is taken within the late
+# analysis, so that the derates do not count as skew.
+set clock_failures {}
+if {!$::clock_tree_built} {
+  lappend clock_failures "the top has no clock tree in this stage"
+} else {
+  set sinks [all_registers -clock core_clk -edge_triggered -clock_pins]
+  set falling [all_registers -fall_clock core_clk -edge_triggered -clock_pins]
+  if {[llength $falling]} {
+    lappend clock_failures "[llength $falling] registers on the falling edge, which this measure does not cover"
+  }
+  set memories 0
+  set latest -1e9
+  set earliest 1e9
+  set early_earliest 1e9
+  set missing {}
+  set stream [open $reports/clock_arrivals_$corner.txt w]
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+      lappend missing $name
+      continue
+    }
+    if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} {
+      incr memories
+    }
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin $name
+    }
+    if {$late < $earliest} {
+      set earliest $late
+      set earliest_pin $name
+    }
+    set early_earliest [expr {min($early_earliest, $early)}]
+    puts $stream [format "%.3f %.3f %s" $late $early $name]
+  }
+  close $stream
+  set skew [expr {$latest - $earliest}]
+  puts "clock pins: [llength $sinks], of them SRAM clock pins: $memories"
+  puts [format "latest arrival %.3f ns at %s" $latest $latest_pin]
+  puts [format "earliest arrival %.3f ns at %s (early analysis %.3f ns)" $earliest $earliest_pin $early_earliest]
+  puts [format "FIGURE insertion_delay_ns_%s %.3f" $corner $latest]
+  puts [format "FIGURE clock_skew_ns_%s %.3f" $corner $skew]
+  if {[llength $missing]} {
+    lappend clock_failures "[llength $missing] clock pins without an arrival, first [lindex $missing 0]"
+  }
+  if {$memories != 44} {
+    lappend clock_failures "$memories SRAM clock pins, not 44"
+  }
+  if {$latest > 5.1} {
+    lappend clock_failures [format "insertion delay %.3f ns over 5.1" $latest]
+  }
+  if {$skew > 0.7} {
+    lappend clock_failures [format "skew %.3f ns over 0.7" $skew]
+  }
+}
+if {[llength $clock_failures]} {
+  puts "FLAT CLOCK FAIL $corner: [join $clock_failures {; }]"
+} else {
+  puts "FLAT CLOCK PASS $corner"
+}
+
+if {$timing_failures || [llength $clock_failures]} {
+  exit 1
+}
