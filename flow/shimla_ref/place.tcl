@@ -9,6 +9,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 remove_buffers
 source flow/shimla_ref/regions.tcl
 
+# The clock gates stay as the RTL instantiates them.
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set_dont_touch $clock_gates
 
 # PLAIN CHANNEL
 # Legalization can push logic out of the crowded centre into the channel rows beside the spine. The stream
@@ -43,11 +46,7 @@ global_placement -skip_io -density 0.6
 source flow/shimla_ref/scan_stitch.tcl
 
 # PORT BUFFERS
-# The clock gates stay as the RTL instantiates them, once their inputs have port buffers, so that scan enable
-# gets its buffer tree too.
 buffer_ports -inputs -outputs
-set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-set_dont_touch $clock_gates
 
 # GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -routability_driven -density 0.6

@@ -140,14 +140,11 @@ foreach {name registers} $slice_fields {
 }
 
 # CENTRE
-# The arbiters' pointers, the age reference, the retire unit's clear registers, which mask every arbiter's
-# grants, and the core reset synchronizer, whose tree reaches the whole spine, stand in a fence across the
-# channel. The arbiters' decode and grant logic serves every slice and slot, so it belongs to no group: it
-# stands in free rows on both sides of that fence, which the layout below keeps for half of the free logic,
-# between the channel and the slices.
+# The arbiters' pointers and the age reference stand in a fence across the channel. The arbiters' decode and
+# grant logic serves every slice and slot, so it belongs to no group: it stands in free rows on both sides of
+# that fence, which the layout below keeps for half of the free logic, between the channel and the slices.
 set centre_cells [concat [matching {u_xbar.g_port[*].u_arbiter.*}] [matching {u_xbar.age_reference*}] \
-  [matching {u_xbar.update_phase*}] [matching {u_retire.clear_ports*}] [matching {u_retire.clear_addr*}] \
-  [matching {u_core_reset.*}]]
+  [matching {u_xbar.update_phase*}]]
 foreach inst $centre_cells {
   dict set claimed [$inst getName] 1
 }
@@ -155,9 +152,7 @@ foreach inst $centre_cells {
 # RETIRE AND DOT INPUT
 # Retire stands in the spine's middle just north of the crossbar, and the dot input just south of it, between
 # the slot columns.
-set retire_cells [own_logic [lmap inst [matching {u_retire.*}] {
-  expr {[dict exists $claimed [$inst getName]] ? [continue] : $inst}
-}] 4]
+set retire_cells [own_logic [matching {u_retire.*}] 4]
 set dot_cells [own_logic [matching {u_dot_in.*}] 4]
 
 set free_cells {}
