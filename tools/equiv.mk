@@ -51,7 +51,7 @@ equiv-splat_bank: splat_bank
 	  if [ "$$status" -eq 0 ]; then echo "EQUIV PASS splat_bank"; else echo "EQUIV FAIL splat_bank"; exit 1; fi
 
 # The partitions stay boxes at the top and are compared at their pins.
-equiv-shimla_ref: shimla_ref
+equiv-shimla_ref: $(SHIMLA_REF_REACHED)
 	@$(call equiv_reference,$(EQUIV_DIR)/shimla_ref,shimla_ref,$(SHIMLA_REF_EQUIV_LIBS),$(SHIMLA_REF_RTL),--blackbox splat_bank)
 	@$(call top_netlist,$(EQUIV_DIR)/shimla_ref)
 	@$(call equiv_inputs,$(EQUIV_DIR)/shimla_ref,$(EQUIV_DIR)/shimla_ref/netlist.v,$(SHIMLA_REF_DIR)/synth_stages,tools/equiv/shimla_ref.yaml,$(SHIMLA_REF_EQUIV_LIBS))
@@ -94,7 +94,7 @@ scan-splat_bank: splat_bank
 	  { echo "SCAN FAIL splat_bank"; exit 1; }
 
 # The top's chains 0 to 7 pass the partitions' chains, so the top runs with the partition netlist.
-scan-shimla_ref: shimla_ref splat_bank
+scan-shimla_ref: $(SHIMLA_REF_REACHED) splat_bank
 	@$(call top_netlist,$(SCAN_DIR)/shimla_ref)
 	@$(call scan_count,$(SCAN_DIR)/shimla_ref,$(SCAN_DIR)/shimla_ref/netlist.v,$(SPLAT_BANK_DIR)/final/splat_bank.v)
 	@$(call scan_run,$(SCAN_DIR)/shimla_ref,$(SPLAT_BANK_DIR)/final/splat_bank.v $(SCAN_DIR)/shimla_ref/netlist.v,$(SCAN_DIR)/shimla_ref/plusargs.txt,+define+SCAN_TOP,shimla_ref) ; \
