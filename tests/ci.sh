@@ -47,7 +47,9 @@ step splat_bank.scan make scan-splat_bank
 step planted-faults make equiv-fault scan-fault
 
 # TOP LAYOUT
-step shimla_ref.flow make shimla_ref
+step shimla_ref.flow make shimla_ref-grt
+step shimla_ref.stage python3 tests/stage_check.py build/shimla_ref/logs/7_grt.log 7_grt shimla_ref-grt signoff/pending
+step stage-check-fault bash -c "sed 's/^7_grt hold: worst [^ ]* ns/7_grt hold: worst -0.500 ns/' build/shimla_ref/logs/7_grt.log >build/ci/bad_grt.log && ! python3 tests/stage_check.py build/ci/bad_grt.log 7_grt shimla_ref-grt signoff/pending"
 signoff_step shimla_ref.early signoff/shimla_ref.toml --early build/shimla_ref/5_place.def
 step shimla_ref.channel make shimla_ref-channel
 step shimla_ref.equiv make equiv-shimla_ref

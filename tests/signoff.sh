@@ -39,7 +39,7 @@ step simulation make checks-sim
 step equivalence make equiv equiv-fault
 step scan-shift make scan-splat_bank scan-shimla_ref scan-fault
 step floorplan make check shimla_ref-channel
-step flat make flat flat-faults
+step flat make -k flat flat-faults
 
 echo
 for name in "${failures[@]}"; do

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as rows:
+        for row in rows:
+            fields = row.split()
+            if fields and not fields[0].startswith("#"):
+                keys.add(fields[0])
+    return keys
+
+
+def main():
+    if len(sys.argv) != 5:
+        print("usage: stage_check.py LOG STAGE KEY_PREFIX PENDING")
+        return 2
+    log, stage, prefix, pending = sys.argv[1:]
+    text = open(log).read()
+    listed = pending_keys(pending)
+    failures = 0
+    found = 0
+
+    for kind in ("setup", "hold"):
+        match = re.search(rf"^{re.escape(stage)} {kind}: worst (\S+) ns, total (\S+) ns$", text, re.M)
+        if not match:
+            print(f"FAIL {prefix}-{kind}: no '{stage} {kind}' line in {log}")
+            failures += 1
+            continue
+        found += 1
+        worst = float(match.group(1))
+        key = f"{prefix}-{kind}"
+        if worst >= 0:
+            state = "PASS"
+            if key in listed:
+                print(f"FAIL {key}: {worst:.3f} ns is met, so its pending row must go")
+                failures += 1
+                continue
+        else:
+            state = "OPEN" if key in listed else "FAIL"
+            failures += state == "FAIL"
+        print(f"{state} {key}: worst {worst:.3f} ns, total {match.group(2)} ns")
+
+    overflow = re.findall(r"Overflow: (\d+) tracks on (\d+) gcell edges", text)
+    if overflow:
+        tracks = int(overflow[-1][0])
+        key = f"{prefix}-overflow"
+        if tracks == 0:
+            state = "FAIL" if key in listed else "PASS"
+        else:
+            state = "OPEN" if key in listed else "FAIL"
+        failures += state == "FAIL"
+        print(f"{state} {key}: {tracks} tracks over on {overflow[-1][1]} gcell edges")
+
+    print(f"{found} slack figures read, {failures} failures")
+    return 1 if failures or found < 2 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
