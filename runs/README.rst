@@ -72,3 +72,42 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 21,233
      - 
      - 3103 x 2691 um die, 1,078,532 um2 cells
+   * - splat_bank pin spread
+     - splat_bank
+     - routed, whole sign-off, PASS at 51118c5
+     - +0.023
+     - 0
+     - +0.030
+     - 0
+     - 0 (0)
+     - 278,770 um2 cells, 1.44 mm2 die
+   * - shimla_ref run 5 (slices)
+     - shimla_ref
+     - global route
+     - -0.995
+     - -121.1
+     - +0.093
+     - 2,500
+     - 
+     - 1,121,611 um2 cells, 0.9 mm spine
+   * - shimla_ref run 7 (route trial)
+     - shimla_ref
+     - detailed route, not closed
+     - -1.698
+     - -821.3
+     - +0.054
+     - 27,643
+     - 4,881 router markers
+     - 1,118,429 um2 cells
+   * - shimla_ref run 10
+     - shimla_ref
+     - global route with repair
+     - -0.602
+     - -255.8
+     - +0.058
+     - 29,993
+     - 
+     - 1,122,843 um2 cells, 3103 x 2691 um die
+
+The top's runs 0 to 10 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
+The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.
