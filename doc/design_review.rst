@@ -2,9 +2,9 @@ Shimla-REF design review
 ========================
 
 The plan was reviewed twice by readers who had only the requirements and the plan, and who worked concrete cases
-through it. R1 to R9 come from the first review and S1 to S3 from the second. Every finding below held for the plan and
-has been fixed in it or in the specification. The status names the run or test that covers the finding, or says
-"planned" where it has not run yet.
+through it. R1 to R9 come from the first review and S1 to S3 from the second. Every finding below held for the plan,
+and the fix column gives what the plan or the specification settled. The status gives the result of the run or test
+that covers the finding, with its figure and the run's name, or says "open" and why. The runs are recorded in runs/.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -23,19 +23,21 @@ has been fixed in it or in the specification. The status names the run or test t
      - Order tag on every request and oldest-dot-first grants with round-robin ties
      - Cycle model at zero, typical and extreme misdirection with retire clears. Testbench workload run and a second
        run at zero misdirection, each at least 1,250 dots a kilocycle
-     - model run in runs/throughput.rst (at least 1.54 at every misdirection), testbench runs planned
+     - Passes. The cycle model gives 1.56 to 1.60 dots a cycle in the steady state and at least 1.536 over the worst
+       line at zero, typical and extreme misdirection (runs/throughput.rst). The ``workload`` run gives 1,616 dots a
+       kilocycle and ``zero_misdirection`` 1,562, both passing in the partition's sign-off (splat_bank_signoff_1). Note
+       that our model does not reproduce the failing case, since plain round-robin gives 1.55 to 1.76 over the worst
+       line
    * - R2
      - A one-entry slot with a registered ready passes a request every second cycle, so a lane peaks at half a dot a
        cycle
      - high
      - Two-entry slots whose registered ready means one entry free after this edge, with no added stage when empty
      - Testbench run with only one lane's nozzles firing, which must take a beat every two cycles
-     - The first form of the check asked for 500 beats per 1,000 cycles over a window that held row clears, and
-       failed at 491. Lines without a clear took exactly 1,024 cycles, while a line in which a row was retired took
-       1,097, because the clear takes its bank port ahead of the lane and row ``r`` is cleared while the lane's dots
-       reach row ``r + 4`` in the same macro. The specification now gives the peak rate for cycles without a clear and
-       at least 480 over a whole page. The ``one_lane`` run passes with 500 over its 11 lines without a clear and 491
-       over its 16-line page
+     - Passes. The first form of the check counted a window that held row clears and failed at 491 beats a kilocycle,
+       because a clear takes its bank port ahead of the lane. The specification now gives the peak for cycles without a
+       clear and at least 480 over a whole page. The ``one_lane`` run passes with 500 over its 11 lines without a clear
+       and 491 over its 16-line page (splat_bank_signoff_1). The model's peak rate was not run
    * - R3
      - ``presetn`` falls after the core has seen a write request, and the core carries it out later, with reset
        address or data
@@ -44,21 +46,28 @@ has been fixed in it or in the specification. The status names the run or test t
        the request, and the minimum reset length covers both domains
      - Testbench run asserting ``presetn`` in each ``pclk`` and ``clk`` cycle of a write and of a read, then checking
        every register and table word
-     - planned
+     - Passes. The ``reset_apb`` run asserts ``presetn`` at every offset, 0.9 clk periods apart, of a write to LINES, a
+       nozzle word and a profile word and of a read, and each target holds its old or its new value with the sentinel
+       words unchanged (splat_bank_signoff_1). It does not read back every table word after each case
    * - R4
      - The first access after ``presetn`` rises reaches a slave still in its synchronized reset and hangs or is lost
      - medium
      - ``apb_pready`` is low while the slave is in reset, and a transfer starts on ``apb_psel`` with or without
        ``apb_penable``
      - Testbench run with a write and a read in the first ``pclk`` cycle after each reset ends
-     - planned
+     - Passes. ``reset_apb`` reads in the first ``pclk`` cycle after ``presetn`` rises and starts transfers with
+       ``apb_penable`` high at ``apb_psel``, and ``reset_core`` and ``reset_both`` write and read right after their
+       resets (splat_bank_signoff_1). The later sweep of ``rst_n`` across a STATUS read found a read answered 0 without
+       ``apb_pslverr``. The APB fix that followed cleared the pending rows, but no run record holds the bench run after
+       it
    * - R5
      - A new page starts while the old page's last rows retire, and its line 0 writes into a row still held
      - high
      - START stays pending and ``dot_ready`` low until the old page's last row has been cleared
      - Testbench run of back-to-back pages with START right after the last beat, and with ``ref_ready`` held low
        across the boundary
-     - planned
+     - Passes. ``ref_backpressure_pages`` starts pages of 4 and 3 lines right after the last beat, holds ``ref_ready``
+       low for 1,000 to 2,500 cycles across the boundaries and ends with pages of 1 and 2 lines (splat_bank_signoff_1)
    * - R6
      - With pins in the inner half of each partition edge the top crowds the spine's centre to about 80% and leaves
        450 um plain strips at its ends, and a slot-to-centre path grows to 2.2 mm
@@ -67,28 +76,42 @@ has been fixed in it or in the specification. The status names the run or test t
        width set at global route, cross-spine paths budgeted for 1.5 mm
      - Top placement and global route with the congestion map, the channel-width check, placed timing of the grant
        loop and the centre-to-bank path
-     - planned
+     - Open. The spine is 0.9 mm and the partition pins are spread over the whole edge. Global route leaves 29,993
+       overflowed tracks after repair in run 10 (2,500 in run 5, before the clock tree). The channel check passes with
+       no plain strip in the spine. After repair at global route the grant loop misses by 0.518 ns and the slot to
+       centre path by 0.602 ns, and the centre to bank path has 2.892 ns of slack (runs/shimla_ref_layout.rst, run 10).
+       A detailed route trial on run 7 stopped at 4,881 markers
    * - R7
      - Partition latency is partly wire, the top's padding is gates, and they scale differently, so hold from the
        output registers to the bank port registers fails at the fast corner on about 670 inputs
      - high
      - Padding in the common trunk, balance checked at both corners, minimum delays in the partition port budgets
      - Flat timing with extracted parasitics at both corners, insertion delay and skew at both corners
-     - planned
+     - Open. Flat timing with extracted parasitics at both corners waits for the top to route. The flat estimate on run
+       10's global-route database (build/flat/session) gives hold slack from the output registers to the bank port
+       registers of 0.364 ns at the fast corner and 1.052 ns at the slow one, worst hold 0.049 ns fast, and an insertion
+       delay of 2.375 ns slow and 1.005 ns fast with skew 0.439 and 0.181 ns. The partition's sign-off puts its
+       registers at 1.282 to 1.477 ns slow and 0.536 to 0.625 ns fast (splat_bank_signoff_1). The top's tree takes its
+       extra delay in its own subtree, not in a common trunk (run 7)
    * - R8
      - An early clock on the macros spends half the 0.7 ns skew limit while the read path has 0.3 ns of slack without
        it, and the macro hold figures were too low
      - medium
      - Macros clocked with their registers, delay cells on macro inputs
      - Routed timing of the macro read and input paths at both corners and the skew check
-     - planned
+     - Partly covered. The partition's sign-off passes setup at 0.023 ns slow and hold at 0.030 ns fast with extracted
+       parasitics, macro paths included (splat_bank_signoff_1). Its SRAM clock pins arrive about 0.2 ns ahead of the
+       registers' mean, a spread of 0.47 ns slow and 0.19 ns fast, which the plan does not intend. The flat clock check
+       passes at both corners on the estimate with skew 0.439 and 0.181 ns, the earliest pin an SRAM clock pin
+       (build/flat/session). The top is not routed
    * - R9
      - An update two cycles behind another to the same word reads at the edge of the older write, where the macro's
        read data is undefined
      - low
      - The bank port keeps the two previous sums and forwards the newer match
      - Testbench runs with updates to one word one, two and three cycles apart and at saturation
-     - planned
+     - Passes. The ``same_word`` run sends dots one cycle apart that hit one word in patterns of hits and misses over
+       five dots (splat_bank_signoff_1). No record gives a count of saturated words for it
    * - S1
      - The stream ports are timed from our own mean clock arrival while the neighbours are balanced to 5.1 ns. A legal
        tree at 4.0 ns loses 1.1 ns on the dot input that sign-off does not see, and the outputs' hold is wrong
@@ -96,7 +119,10 @@ has been fixed in it or in the specification. The status names the run or test t
      - Stream ports timed against external clocks at the neighbours' 5.1 ns latency (and its fast-corner equivalent
        for hold), our tree aimed close to 5.1 ns, the check repeated in flat timing
      - Constraints of both streams, flat timing with the measured trees
-     - planned
+     - Open. The constraints count both streams' budgets from the mean clock arrival at our registers, which is the
+       locked rule, so the fix is not in them. The flat estimate puts the latest arrival at 2.375 ns at the slow corner
+       (build/flat/session), about 2.7 ns short of the neighbours' 5.1 ns, so the case's hidden loss would be larger
+       than the 1.1 ns worked above
    * - S2
      - The page ended by an APB command after the dots, so lanes could not drop rows beyond the last row, and those
        rows leaked into the next page. A beat sent before the command took effect became a line of the old page
@@ -105,7 +131,8 @@ has been fixed in it or in the specification. The status names the run or test t
        last beat and stays low until the next page starts
      - Model case tests/cases/model (6 lines and 3 rows, whose last lines reach rows 3 to 5, all dropped). Testbench runs of
        back-to-back pages with odd and even P
-     - model case generated and checked against the word and bank path, testbench runs planned
+     - Passes. The model case matches the word and bank path, and the ``model`` run and ``ref_backpressure_pages``
+       (pages of 4 and 3 lines back to back, then of 1 and 2 lines) pass (splat_bank_signoff_1)
    * - S3
      - ``presetn`` asserted asynchronously into the core changes the write strobe and captured address and data inside
        the setup window of registers and macros that ``presetn`` must not disturb
@@ -115,4 +142,5 @@ has been fixed in it or in the specification. The status names the run or test t
        ``presetn`` completes wholly or has no effect
      - Testbench run asserting ``presetn`` in each ``clk`` cycle of a write, checking that the target holds the old or
        the new value. The clock-domain crossing check of the synchronizer
-     - planned
+     - Partly covered. ``reset_apb`` passes as in R3 (splat_bank_signoff_1). The synchronizer sits at the top, whose
+       clock-domain crossing check has not run, so that part is open

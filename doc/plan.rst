@@ -158,6 +158,42 @@ The partition has 766 signal pins at ``ROWS_PER_CYCLE = 4`` (249 inputs, 517 out
 along the 1.45 mm pin edge they take one pin every 1.9 um. The horizontal pin layers Metal3 and Metal5 both have a
 0.48 um track pitch, which gives about 8 tracks a pin.
 
+The partition flow sizes the core from the synthesized cell area and the macros at 62% utilization, with the height
+to width of 1.45 to 1.2 from above. The first synthesis gave 10,135 cells (196,304 um2, runs/sizing.rst), far fewer
+than the 24,000 estimated, so the outline came out smaller than the estimate.
+
+.. list-table:: Partition outline, estimate and measured
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - measured
+     - run
+   * - die
+     - 1.22 x 1.45 mm (1.769 mm2)
+     - 1091.52 x 1319.22 um (1.440 mm2)
+     - partition flow, floorplan stage (runs/splat_bank_signoff_1.rst)
+   * - core
+     - 
+     - 1071.36 x 1296.54 um (1.389 mm2)
+     - partition flow, floorplan stage
+   * - utilization at the floorplan
+     - 62%
+     - 62% (860,912 um2 of cells and macros)
+     - partition flow, floorplan stage
+   * - utilization after placement and repair
+     - 
+     - 68.0%
+     - splat_bank_signoff_1
+   * - pin pitch on the east edge
+     - 1.9 um
+     - 1.68 um, from 185 to 1,049 um of the 1,319 um edge
+     - pin spread (runs/shimla_ref_layout.rst)
+
+The bank and retire pins are packed at the inner corner (1,052 to 1,306 um) and the stream, configuration and row
+progress pins at the outer end (15 to 167 um). With the pins spread the partition still signs off (SIGNOFF PASS in
+splat_bank_signoff_1, run from a clean checkout of 51118c5).
+
 Die outline
 -----------
 
@@ -173,6 +209,38 @@ The die is therefore about 2.89 x 2.94 mm, near-square. The top's 32,000 cells o
 is 44% of the spine's 0.45 x 2.94 = 1.32 mm2, so the spine has room for the crossbar's wiring and repeaters at its
 centre.
 
+The estimate did not hold. The top synthesized to 53,734 cells, about 48,000 of them in the crossbar
+(runs/sizing.rst), and the 32 request paths that converge on the centre need far more tracks than the estimate
+allowed. We never ran a 0.45 mm spine. The first top layout started at 0.6 mm, where global route left 409,850
+overflowed tracks (runs/README.rst, spine 600). Trials at 0.8 and 1.0 mm left about 71,000 and 13,000 with other
+Metal2 and Metal3 capacity adjustments, so they are not directly comparable, and 0.9 mm left 21,233 (run 0 of
+runs/shimla_ref_layout.rst). We took 0.9 mm. Global route has not yet run without overflow at that width, so no
+narrower spine was tried. The channel is the row multiple just under 40 um, ten rows of 3.78 um.
+
+.. list-table:: Top outline, estimate and measured
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - measured
+     - run
+   * - spine width
+     - 0.45 mm
+     - 0.9 mm
+     - spine 900 and runs 0 to 10 (runs/shimla_ref_layout.rst)
+   * - channel
+     - 40 um
+     - 37.8 um
+     - top floorplan stage
+   * - die
+     - 2.89 x 2.94 mm
+     - 3,103 x 2,691 um, 15% wider than tall
+     - run 10
+   * - top cells
+     - 32,000
+     - 53,734 synthesized, 1,122,843 um2 placed
+     - runs/sizing.rst and run 10
+
 Floorplan and clocking
 ----------------------
 
@@ -187,6 +255,55 @@ inner corner at the die centre.
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1. The top routes signals up
 to TopMetal1 and adds TopMetal2 for power. The IR-drop limit of 3% is shared as 2.0% in a partition and 1.0% at the
 top, since the drops of the two levels add.
+
+Crossbar output stage
+~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar's output stage is cut into byte slices along the spine (runs/shimla_ref_layout.rst). Slice k holds the
+registers of data bits 8k to 8k+7 of all 16 bank ports, so that each slot's data byte k runs to slice k alone, and an
+address slice holds the bank addresses, valid and clear bits. Only each slice's registers are fenced, in a thin band
+across the spine, with free rows on both sides in which the placer puts the selects around their registers. Slices 0
+and 1 and the address slice stand north of the centre and slices 2 and 3 south. The arbiters' pointers stand in a
+fence across the channel, and their decode and grant logic (about 21,000 cells) belongs to no slice and fills free
+rows beside that fence. Each partition's slots share the spine's length from the slices to the spine's end, in the
+order of its pins.
+
+Fencing the selects with their registers packed about 9,000 select pins into bands 65 to 130 um high, and standing
+the slices side by side as columns made every slot's byte cross each column. Both were worse.
+
+.. list-table:: Output stage arrangements at a 0.9 mm spine, global route
+   :header-rows: 1
+
+   * - run
+     - arrangement
+     - overflow
+     - WNS (ns)
+   * - 0
+     - first round, no slices
+     - 21,233
+     - -1.368
+   * - 1
+     - byte slices fenced with their selects
+     - 80,969
+     - -1.169
+   * - 4
+     - slices as columns, halves by bank
+     - 275,202
+     - -2.408
+   * - 5
+     - register bands only, selects free
+     - 2,500
+     - -0.995
+   * - 10
+     - as run 5, with the clock tree and repair
+     - 29,993
+     - -0.602
+
+From run 6 on the overflow includes the clock tree's wire, and the slack is taken after repair at global route. A
+detailed route trial on run 7 stopped at 4,881 markers, most of them within 400 um of the channel.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
 
 The clock enters on the south edge. The top's tree runs up the spine to the four partition clock pins and to its own
 flops, with the delay that balances its own flops to the partitions' internal latency placed in the common trunk,
@@ -307,12 +424,69 @@ with a skew of at most 0.7 ns.
 A partition's internal latency holds more wire than the top's padding does, and wire and gates scale differently
 between corners (about 0.65 against 0.44 from slow to fast), so the balance is checked at both corners in flat timing.
 
-The raster front end and the comparator are balanced to 5.1 ns as well. The stream ports are therefore timed against
-external clocks that arrive 5.1 ns after the clock pin at the slow corner, not against our own mean arrival, and we aim
-our tree close to 5.1 ns. If our tree arrived at 4.0 ns, a dot input that the front end launches at 5.1 ns would reach
-our pin at 8.0 ns and be captured at 4.0 + 6.451 = 10.45 ns, leaving 2.45 ns where a check from our own arrival counts
-3.55 ns. For hold, the external clocks take our tree's fast-corner latency, because the neighbours are built to the
-same figure. Flat timing repeats both checks with the measured trees.
+As built, the top's flops take their extra delay in nine further levels of their own subtree, and the partition
+clock pins branch off two buffers below the root, so the padding is not in a common trunk (runs/shimla_ref_layout.rst,
+run 7).
+
+The raster front end and the comparator are balanced to 5.1 ns as well. The second review asked that the stream
+ports be timed against external clocks that arrive 5.1 ns after the clock pin, with our tree aimed close to that
+figure (design review, S1). If our tree arrived at 4.0 ns, a dot input that the front end launches at 5.1 ns would
+reach our pin at 8.0 ns and be captured at 4.0 + 6.451 = 10.45 ns, leaving 2.45 ns where a check from our own arrival
+counts 3.55 ns. The constraints do not do this. They count both streams' budgets from the mean clock arrival at our
+registers, which is the locked rule, and the tree is not aimed at 5.1 ns. S1 stays open.
+
+Measured clock figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition figures come from its whole sign-off after the pin spread, with extracted parasitics and the 5%
+derates. The flat figures come from the flat clock check on run 10's global-route database (build/flat/session),
+with the partition's extracted parasitics and the top's wires estimated from global route. They are an estimate, not
+a sign-off figure. That check counts 16,801 clock pins, 44 of them SRAM clock pins.
+
+.. list-table:: Clock latency and skew
+   :header-rows: 1
+
+   * - figure
+     - slow (ns)
+     - fast (ns)
+     - limit (ns)
+     - run
+   * - partition register arrival
+     - 1.282 to 1.477
+     - 0.536 to 0.625
+     - 
+     - splat_bank_signoff_1
+   * - partition latest clock pin, SRAMs included
+     - 1.55
+     - 
+     - 2.3
+     - splat_bank_signoff_1
+   * - partition clock pin spread, SRAMs included
+     - 0.47
+     - 0.19
+     - 
+     - splat_bank_signoff_1
+   * - flat insertion delay, latest pin (estimate)
+     - 2.375
+     - 1.005
+     - 5.1
+     - flat clock check on run 10
+   * - flat earliest pin, an SRAM clock pin (estimate)
+     - 1.936
+     - 0.824
+     - 
+     - flat clock check on run 10
+   * - flat skew (estimate)
+     - 0.439
+     - 0.181
+     - 0.7
+     - flat clock check on run 10
+
+The SRAM clock pins arrive about 0.2 ns ahead of the partition registers' mean, which the plan does not intend, and
+the earliest pin of the flat check is an SRAM clock pin at both corners. The flat check passes at both corners. The
+flat timing of the same session fails setup at the slow corner by 0.993 ns and passes at the fast one, with hold
+slack of 0.049 ns at the fast corner, on the same estimate. Flat timing with extracted parasitics of the top has not
+run, because the top does not route.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -510,3 +684,10 @@ The case files are in ``$readmemh`` format, each with one comment line at the to
    * - expected.hex
      - ceil(P/2) x 512 of 8 hex digits
      - the reference stream in order
+
+Status
+------
+
+RTL freeze has not been declared. The top does not route yet (runs/shimla_ref_layout.rst), and its grant loop is
+still being shortened, since it misses by 0.518 ns after repair at global route in run 10. The partition signs off
+(splat_bank_signoff_1), and the top has had no whole sign-off run.
