@@ -277,9 +277,15 @@ module shimla_ref_tb;
   longint ref_move_cycle [$];         // reference words of the measured page, with their rows
   int ref_move_row [$];
 
-  task automatic begin_page(int lines);
+  // A page may be fed only in part, and then only its first rows are expected
+  int page_fed [$];
+  int page_rows [$];
+
+  task automatic begin_page(int lines, int fed = -1, int rows = -1);
     page_first.push_back(beat_store.size());
     page_lines.push_back(lines);
+    page_fed.push_back(fed < 0 ? lines : fed);
+    page_rows.push_back(rows < 0 ? (lines + 1) / 2 : rows);
   endtask
 
   function automatic int size_of(int page, int line, int nozzle);
@@ -312,9 +318,9 @@ module shimla_ref_tb;
     int rows;
     int image [];
     page = page_first.size() - 1;
-    lines = page_lines[page];
+    lines = page_fed[page];
     if (beat_store.size() != page_first[page] + lines * BEATS) fail("bench: page has the wrong beat count");
-    rows = (lines + 1) / 2;
+    rows = page_rows[page];
     image = new[rows * 2048];
     foreach (image[i]) image[i] = 0;
 
@@ -377,6 +383,29 @@ module shimla_ref_tb;
     pages_queued++;
   endtask
 
+  // ROW LATENCY
+  // In the page latency_page the dot source lets every lane run empty before the beat that ends line 2r+7, or the
+  // page's last line, and offers no further beat until the first word of the row that this beat makes final.
+  localparam int ROW_LATENCY = 22;
+  localparam int QUIET_CYCLES = 48;
+  int latency_page = -1;
+  int latency_row = -1;                 // row whose first word is awaited
+  int latency_quiet = 0;
+  int latency_rows = 0;                 // rows measured
+  longint latency_take = 0;
+
+  // Row that the beat at position index of the page makes final, else -1
+  function automatic int latency_row_of(int page, int index);
+    int lines;
+    int line;
+    lines = page_lines[page];
+    line = index / BEATS;
+    if (index % BEATS != BEATS - 1 || line < 7) return -1;
+    if (line == lines - 1) return line >= 8 ? (lines - 9) / 2 + 1 : 0;
+    if (line % 2 == 1) return (line - 7) / 2;
+    return -1;
+  endfunction
+
   // DOT SOURCE
   int dot_valid_percent = 100;
   bit dot_hold = 1'b0;
@@ -385,6 +414,7 @@ module shimla_ref_tb;
   bit apb_reset_seen = 1'b0;
 
   always @(posedge clk) begin
+    bit quiet;
     if (core_reset_seen && rst_n) begin
       if (ready_low_next && dot_ready) fail("dot_ready high in the cycle after a page's last beat");
       ready_low_next <= 1'b0;
@@ -410,6 +440,13 @@ module shimla_ref_tb;
           measure_end_time = $realtime;
         end
         if (dot_page == measure_page && beat == BEATS - 1) line_done_cycle.push_back(cycle);
+        if (dot_page == latency_page && latency_row_of(dot_page, dot_cursor - page_first[dot_page]) >= 0) begin
+          latency_row = latency_row_of(dot_page, dot_cursor - page_first[dot_page]);
+          latency_take = cycle;
+          latency_quiet = 0;
+          if (ref_valid || expect_index.size() == 0 || expect_page[0] != dot_page || expect_index[0] != latency_row * 512)
+            fail($sformatf("bench: row %0d of page %0d is measured with earlier words still queued", latency_row, dot_page));
+        end
         dot_cursor++;
         last_progress = cycle;
         if (dot_cursor == page_first[dot_page] + page_lines[dot_page] * BEATS) begin
@@ -420,7 +457,13 @@ module shimla_ref_tb;
       end
     end
 
-    if (!dot_hold && dot_cursor < beat_store.size() && random.below(100) < dot_valid_percent) begin
+    quiet = latency_row >= 0;
+    if (dot_page == latency_page && dot_page < page_first.size() && dot_cursor < beat_store.size()
+        && latency_row_of(dot_page, dot_cursor - page_first[dot_page]) >= 0 && latency_quiet < QUIET_CYCLES) begin
+      quiet = 1'b1;
+      latency_quiet++;
+    end
+    if (!dot_hold && !quiet && dot_cursor < beat_store.size() && random.below(100) < dot_valid_percent) begin
       dot_valid <= 1'b1;
       dot_data <= beat_store[dot_cursor];
     end else begin
@@ -444,6 +487,16 @@ module shimla_ref_tb;
       if (ref_stalled && ref_valid && ref_data !== ref_held_data)
         fail($sformatf("ref_data changed from %08h to %08h while stalled", ref_held_data, ref_data));
       if (ref_valid && expect_word.size() == 0) fail($sformatf("ref_valid with no word expected (data %08h)", ref_data));
+
+      if (latency_row >= 0 && ref_valid && expect_word.size() != 0 && expect_page[0] == latency_page
+          && expect_index[0] == latency_row * 512) begin
+        note($sformatf("row %0d offered %0d cycles after the beat that made it final", latency_row, cycle - latency_take));
+        if (cycle - latency_take != ROW_LATENCY)
+          fail($sformatf("first word of row %0d offered %0d cycles after the beat that made it final, expected %0d",
+                         latency_row, cycle - latency_take, ROW_LATENCY));
+        latency_rows++;
+        latency_row = -1;
+      end
 
       if (ref_valid && ref_ready && expect_word.size() != 0) begin
         logic [31:0] expected;
@@ -505,6 +558,7 @@ module shimla_ref_tb;
       expect_page.delete();
       expect_index.delete();
       pages_since_reset = 0;
+      latency_row = -1;
     end
   end
 
@@ -699,11 +753,13 @@ module shimla_ref_tb;
         apb_write(profile_addr(e, q), tables.profile[e][32 * q +: 32]);
   endtask
 
-  task automatic check_nozzles(int first_word, int last_word, int step = 1);
+  // With one_half set, only half (p + w) mod 2 of each word is read
+  task automatic check_nozzles(int first_word, int last_word, int step = 1, bit one_half = 1'b0);
     for (int w = first_word; w <= last_word; w += step)
       for (int p = 0; p < 4; p++)
         for (int u = 0; u < 2; u++)
-          apb_check(nozzle_addr(p, w, u), tables.word(p, w, u), $sformatf("nozzle word %0d.%0d.%0d", p, w, u));
+          if (!one_half || u == (p + w) % 2)
+            apb_check(nozzle_addr(p, w, u), tables.word(p, w, u), $sformatf("nozzle word %0d.%0d.%0d", p, w, u));
   endtask
 
   task automatic check_profile(int first_entry, int last_entry, int step = 1);
@@ -943,6 +999,7 @@ module shimla_ref_tb;
     apb_write(ADDR_LINES, 32'(lines));
 
     // Nozzles 0 to 511 and 3584 to 4095 only, every edge nozzle firing, dense blocks in lines 6, 7 and the last line
+    // The beats that end lines 7 and 9 and the page carry no drop, for the row latency
     begin_page(lines);
     for (int line = 0; line < lines; line++) begin
       for (int b = 0; b < BEATS; b++) begin
@@ -952,6 +1009,7 @@ module shimla_ref_tb;
         if (b == BEATS - 1) beat[15:8] = 8'(random.word() | 8'h55);
         if ((line == 6 || line == 7) && b >= 16 && b < 32) beat = 16'hFFFF;
         if (line == lines - 1 && b >= 460 && b < 470) beat = 16'hFFFF;
+        if (b == BEATS - 1 && latency_row_of(page_first.size() - 1, line * BEATS + b) >= 0) beat = 16'h0;
         beat_store.push_back(beat);
       end
     end
@@ -959,9 +1017,11 @@ module shimla_ref_tb;
 
     dot_valid_percent = 70;
     ref_ready_percent = 80;
+    latency_page = 0;
     start_page();
     wait_streamed(1);
     apb_check(ADDR_PAGES, 32'h1, "PAGES after the page");
+    if (latency_rows != 3) fail($sformatf("bench: %0d row latencies measured, expected 3", latency_rows));
   endtask
 
   // One bank word updated by dots one, two and three cycles apart
@@ -1143,8 +1203,9 @@ module shimla_ref_tb;
     end
   endtask
 
-  // Registers, table ends, error rules and START rules. The whole tables are read back in the model run, which
-  // loads them anyway, because one load and readback of both tables takes about 150,000 cycles.
+  // Registers, table ends, error rules and START rules. The whole profile table and half of every nozzle word
+  // are read back in the model run, which loads both tables anyway, because a load and a full readback of both
+  // tables take about 200,000 cycles.
   task automatic test_tables();
     logic [15:0] unmapped [10];
     logic [31:0] data;
@@ -1244,6 +1305,37 @@ module shimla_ref_tb;
     check_idle_registers(4, "after two pages");
     check_nozzles(250, 250);
     check_profile(9, 9);
+    tables_after_page();
+  endtask
+
+  // A page whose last beat fires every lane, then table writes and reads while stopped, then a page on the new
+  // words. The lanes must neither take part in the accesses nor keep anything of the old words.
+  task automatic tables_after_page();
+    apb_write(ADDR_LINES, 32'h1);
+    begin_page(1);
+    for (int b = 0; b < BEATS - 1; b++) beat_store.push_back(random.beat(20, 15, 0, 127, b, 1));
+    beat_store.push_back(16'h5555);
+    finish_page();
+    start_page();
+    wait_streamed(3);
+
+    tables.make_nozzles(random, "random", 0, 15);
+    tables.make_nozzles(random, "random", 4080, 4095);
+    for (int e = 0; e < 8; e++) tables.profile[e] = {random.word(), random.word(), random.word(), random.word()};
+    load_nozzles(0, 0);
+    load_nozzles(255, 255);
+    load_profile(0, 7);
+    check_nozzles(0, 0);
+    check_nozzles(255, 255);
+    check_profile(0, 7);
+
+    begin_page(1);
+    for (int b = 0; b < BEATS - 1; b++) beat_store.push_back(b < 2 ? 16'h5555 : 16'h0);
+    beat_store.push_back(16'h5555);
+    finish_page();
+    start_page();
+    wait_streamed(4);
+    apb_check(ADDR_PAGES, 32'h4, "PAGES after four pages");
   endtask
 
   // Core reset alone in mid-traffic
@@ -1306,6 +1398,39 @@ module shimla_ref_tb;
     add_random_page(lines, 60, 15, 0, 511, 1);
     run_page(lines);
     reset_core_offsets();
+    long_page_reset();
+  endtask
+
+  // A page of more than 4,096 lines must take beats past line LINES mod 4096 and retire its rows as they become
+  // final. Twelve lines make rows 0 to 2 final. A core reset then ends the page.
+  task automatic long_page_reset();
+    longint start;
+    int lines;
+    lines = 16'h1003;
+    apb_write(ADDR_LINES, 32'(lines));
+    begin_page(lines, 12, 3);
+    for (int i = 0; i < 12 * BEATS; i++) beat_store.push_back(random.beat(40, 15, 0, 511, i % BEATS, 1));
+    finish_page();
+    ref_ready_percent = 100;
+    start_page();
+    start = cycle;
+    while (dot_cursor < beat_store.size() || expect_word.size() != 0) begin
+      @(posedge clk);
+      if (cycle - start > 40000) begin
+        fail($sformatf("page of %0d lines stopped at beat %0d of 12 lines with %0d words of rows 0 to 2 outstanding",
+                       lines, dot_cursor - page_first[page_first.size() - 1], expect_word.size()));
+        break;
+      end
+    end
+    repeat (100) @(posedge clk);
+    apb_check(ADDR_STATUS, STATUS_READY | STATUS_RUNNING, "STATUS in line 12 of a long page");
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    wait_ready();
+    check_idle_registers(0, "after a core reset in a long page");
+    add_random_page(2, 50, 15, 0, 511, 1);
+    run_page(2);
   endtask
 
   // rst_n at every offset of a STATUS read, one clk period apart or less. The read either ends normally with
@@ -1587,7 +1712,7 @@ module shimla_ref_tb;
     for (int e = 0; e < 256; e++) tables.profile[e] = e < counts[1] ? model_profile[e] : '0;
     load_nozzles(0, 255);
     load_profile(0, counts[1] - 1);
-    check_nozzles(0, 255);
+    check_nozzles(0, 255, 1, 1'b1);
     check_profile(0, counts[1] - 1);
     apb_write(ADDR_LINES, 32'(lines));
 
