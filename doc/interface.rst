@@ -414,6 +414,13 @@ Without contention a request takes 6 cycles from the lane's request register to 
    * - C6
      - macro samples the write
 
+A row is sent a fixed time after the beat that makes it final. We take the block as idle when no beat has been taken
+for 48 cycles and every earlier reference word has moved. If such a block takes a beat without drops that ends line
+2r+7, or the page's last line, then ``ref_valid`` is first 1, with the first word of the row r that this beat makes
+final, at the 22nd rising ``clk`` edge after the edge that takes the beat. This holds when no further beat is taken
+before then. The figure was measured in the testbench's ``sparse_extreme`` run, which checks it at rows 0, 1 and 2 of
+an 11-line page.
+
 A lane takes at most one dot a cycle, so the block sustains at most one beat every two cycles (four dots a cycle), and
 its 16 bank ports, with up to eight words a dot, bound it near two dots a cycle. A single lane whose nozzles all fire
 reaches its peak of one dot a cycle (a beat every two cycles) in every cycle in which no row is being cleared. A row's
