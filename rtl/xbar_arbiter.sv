@@ -48,22 +48,13 @@ module xbar_arbiter
   end
 
   // ROUND-ROBIN ORDER OF LANES
-  // The order of each pair of lanes is registered beside the pointer, so that the pointer's
-  // compare stays out of the grant loop.
   logic [1:0] pointer;                             // lane with the first turn
-  logic       first_of_pair [LANES][LANES];        // lane m goes before lane n, for m < n
   logic       ahead [LANES][LANES];                // lane m goes before lane n
 
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
       for (int n = 0; n < LANES; n++) begin
-        if (m < n) begin
-          ahead[m][n] = first_of_pair[m][n];
-        end else if (m > n) begin
-          ahead[m][n] = ~first_of_pair[n][m];
-        end else begin
-          ahead[m][n] = 1'b0;
-        end
+        ahead[m][n] = (2'(m - pointer) < 2'(n - pointer));
       end
     end
   end
@@ -108,18 +99,6 @@ module xbar_arbiter
       pointer <= 2'd0;
     end else begin
       pointer <= next_pointer;
-    end
-  end
-
-  for (genvar m = 0; m < LANES; m++) begin : g_first
-    for (genvar n = m + 1; n < LANES; n++) begin : g_second
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          first_of_pair[m][n] <= 1'b1;
-        end else begin
-          first_of_pair[m][n] <= (2'(m - next_pointer) < 2'(n - next_pointer));
-        end
-      end
     end
   end
 

@@ -33,39 +33,25 @@ module xbar_slot
 );
 
   // QUEUE CONTROL
-  // Every next state is formed twice, once as if the head leaves and once as if it stays, and the
-  // grant only picks between them. The grant arrives last in the cycle, from the die centre.
   logic [1:0] entry_valid;
   logic [1:0] head_select;                         // registered one-hot of the head entry
   logic       read_pointer;
   logic       write_pointer;
-  logic       head_valid;
   logic       push;
+  logic       pop;
   logic [1:0] load;
+  logic [1:0] valid_next;
+  logic       read_next;
   logic       write_next;
-  logic [1:0] valid_kept;
-  logic [1:0] valid_taken;
-  logic       read_taken;
-  logic [1:0] select_kept;
-  logic [1:0] select_taken;
 
-  assign head_valid = head_select[0] | head_select[1];
   assign push = in_valid & in_ready;
+  assign pop = grant & (head_select[0] | head_select[1]);
   assign load[0] = push & ~write_pointer;
   assign load[1] = push & write_pointer;
+  assign read_next = read_pointer ^ pop;
   assign write_next = write_pointer ^ push;
-
-  // Head stays
-  assign valid_kept = entry_valid | load;
-  assign select_kept[0] = valid_kept[0] & ~read_pointer;
-  assign select_kept[1] = valid_kept[1] & read_pointer;
-
-  // Head leaves, if there is one
-  assign read_taken = read_pointer ^ head_valid;
-  assign valid_taken[0] = (entry_valid[0] & ~(head_valid & ~read_pointer)) | load[0];
-  assign valid_taken[1] = (entry_valid[1] & ~(head_valid & read_pointer)) | load[1];
-  assign select_taken[0] = valid_taken[0] & ~read_taken;
-  assign select_taken[1] = valid_taken[1] & read_taken;
+  assign valid_next[0] = (entry_valid[0] & ~(pop & ~read_pointer)) | load[0];
+  assign valid_next[1] = (entry_valid[1] & ~(pop & read_pointer)) | load[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,34 +61,14 @@ module xbar_slot
       write_pointer <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      entry_valid <= grant ? valid_taken : valid_kept;
-      head_select <= grant ? select_taken : select_kept;
-      read_pointer <= grant ? read_taken : read_pointer;
+      entry_valid <= valid_next;
+      head_select[0] <= valid_next[0] & ~read_next;
+      head_select[1] <= valid_next[1] & read_next;
+      read_pointer <= read_next;
       write_pointer <= write_next;
-      in_ready <= grant ? ~(valid_taken[0] & valid_taken[1]) : ~(valid_kept[0] & valid_kept[1]);
+      in_ready <= ~(valid_next[0] & valid_next[1]);
     end
   end
-
-  // AGE CLASS
-  // The class is recomputed every cycle against the moving reference, so that all slots present
-  // ages against one reference value. Tags older than the reference fall into class 0. The input's
-  // class and each stored entry's class are formed apart, so that the load select comes after them.
-  function automatic logic [AGES-1:0] age_class(input logic [TAG_W-1:0] tag_value);
-    logic [TAG_W-1:0] distance;
-    distance = tag_value - age_reference;
-    age_class = '0;
-    if (distance[TAG_W-1]) begin
-      age_class[0] = 1'b1;
-    end else if (distance >= TAG_W'(AGES - 1)) begin
-      age_class[AGES-1] = 1'b1;
-    end else begin
-      age_class[distance[$clog2(AGES)-1:0]] = 1'b1;
-    end
-  endfunction
-
-  logic [AGES-1:0] class_input;
-
-  assign class_input = age_class(in_tag);
 
   // ENTRIES
   for (genvar i = 0; i < 2; i++) begin : g_entry
@@ -111,13 +77,14 @@ module xbar_slot
     logic [3:0]            port_macro;
     logic [3:0]            bank;
     logic [3:0]            macro;
-    logic [3:0]            bank_next;
-    logic [3:0]            macro_next;
     logic [ADDR_W-1:0]     addr;
     logic [WORD_W-1:0]     data;
     logic [TAG_W-1:0]      tag;
     logic [LINE_TAG_W-1:0] line;
-    logic [AGES-1:0]       class_stored;
+    logic [TAG_W-1:0]      age_tag;
+    logic [TAG_W-1:0]      distance;
+    logic [AGES-1:0]       class_next;
+    logic [AGES-1:0]       age;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -142,45 +109,32 @@ module xbar_slot
       line <= in_line;
     end
 
-    assign bank_next = load[i] ? port_bank : bank;
-    assign macro_next = load[i] ? port_macro : macro;
+    // AGE CLASS
+    // The class is recomputed every cycle against the moving reference, so that all slots present
+    // ages against one reference value. Tags older than the reference fall into class 0.
+    assign age_tag = load[i] ? in_tag : tag;
+    assign distance = age_tag - age_reference;
 
-    assign class_stored = age_class(tag);
-  end
+    always_comb begin
+      class_next = '0;
+      if (distance[TAG_W-1]) begin
+        class_next[0] = 1'b1;
+      end else if (distance >= TAG_W'(AGES - 1)) begin
+        class_next[AGES-1] = 1'b1;
+      end else begin
+        class_next[distance[$clog2(AGES)-1:0]] = 1'b1;
+      end
+    end
 
-  // HEAD
-  // Port and age class of the head are registered whole, so that no select stands between the
-  // registers and the arbiters.
-  logic [3:0]      bank_kept;
-  logic [3:0]      bank_taken;
-  logic [3:0]      macro_kept;
-  logic [3:0]      macro_taken;
-  logic [AGES-1:0] age_kept;
-  logic [AGES-1:0] age_taken;
-
-  assign bank_kept = ({4{select_kept[0]}} & g_entry[0].bank_next) | ({4{select_kept[1]}} & g_entry[1].bank_next);
-  assign bank_taken = ({4{select_taken[0]}} & g_entry[0].bank_next) | ({4{select_taken[1]}} & g_entry[1].bank_next);
-  assign macro_kept = ({4{select_kept[0]}} & g_entry[0].macro_next) | ({4{select_kept[1]}} & g_entry[1].macro_next);
-  assign macro_taken = ({4{select_taken[0]}} & g_entry[0].macro_next) | ({4{select_taken[1]}} & g_entry[1].macro_next);
-  assign age_kept = ({AGES{|(select_kept & load)}} & class_input)
-                  | ({AGES{select_kept[0] & ~load[0]}} & g_entry[0].class_stored)
-                  | ({AGES{select_kept[1] & ~load[1]}} & g_entry[1].class_stored);
-  assign age_taken = ({AGES{|(select_taken & load)}} & class_input)
-                   | ({AGES{select_taken[0] & ~load[0]}} & g_entry[0].class_stored)
-                   | ({AGES{select_taken[1] & ~load[1]}} & g_entry[1].class_stored);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_bank <= 4'b0000;
-      head_macro <= 4'b0000;
-      head_age <= '0;
-    end else begin
-      head_bank <= grant ? bank_taken : bank_kept;
-      head_macro <= grant ? macro_taken : macro_kept;
-      head_age <= grant ? age_taken : age_kept;
+    always_ff @(posedge clk) begin
+      age <= class_next;
     end
   end
 
+  // HEAD
+  assign head_bank = ({4{head_select[0]}} & g_entry[0].bank) | ({4{head_select[1]}} & g_entry[1].bank);
+  assign head_macro = ({4{head_select[0]}} & g_entry[0].macro) | ({4{head_select[1]}} & g_entry[1].macro);
+  assign head_age = ({AGES{head_select[0]}} & g_entry[0].age) | ({AGES{head_select[1]}} & g_entry[1].age);
   assign head_addr = head_select[1] ? g_entry[1].addr : g_entry[0].addr;
   assign head_data = head_select[1] ? g_entry[1].data : g_entry[0].data;
 
