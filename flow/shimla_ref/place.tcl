@@ -52,6 +52,14 @@ buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -routability_driven -density 0.6
 run_hook place
 
+# RESET AND SCAN ENABLE TREES
+# The core reset and scan enable each reach about 6,600 registers across the spine; a tree of their own keeps
+# the recovery and shift paths to a few levels.
+source flow/common/fanout_tree.tcl
+build_fanout_trees reset RESET_B 200
+build_fanout_trees scan_enable SCE 200
+global_connect
+
 # REPAIR
 estimate_parasitics -placement
 repair_tie_fanout sg13g2_tielo/L_LO

@@ -8,7 +8,7 @@ SHIMLA_REF_PARTITION_LEF ?= $(BUILD)/splat_bank/abstract/splat_bank.lef
 SHIMLA_REF_PARTITION_SLOW ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_slow.lib)
 SHIMLA_REF_PARTITION_FAST ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_fast.lib)
 SHIMLA_REF_SCRIPTS := flow/common/open.tcl flow/common/report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
-SHIMLA_REF_SPINE ?= 900
+SHIMLA_REF_SPINE ?= 1200
 
 # The spine width is set at global route; changing it reruns the floorplan.
 shimla_ref_keys = $(SHIMLA_REF_DIR)/keys
@@ -62,7 +62,7 @@ shimla_ref-power: shimla_ref-scan
 
 shimla_ref-place: shimla_ref-power
 	@$(STAGE) $(shimla_ref_keys)/place.key "$(SHIMLA_REF_DIR)/5_place.odb $(SHIMLA_REF_DIR)/5_place.def" \
-	  "$(shimla_ref_keys)/power.key flow/shimla_ref/place.tcl flow/shimla_ref/regions.tcl flow/shimla_ref/scan_stitch.tcl \
+	  "$(shimla_ref_keys)/power.key flow/shimla_ref/place.tcl flow/common/fanout_tree.tcl flow/shimla_ref/regions.tcl flow/shimla_ref/scan_stitch.tcl \
 	  flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
 	  $(shimla_ref_logs)/5_place.log \
 	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/4_power.odb OUTPUT=$(SHIMLA_REF_DIR)/5_place.odb \
