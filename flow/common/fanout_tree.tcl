@@ -98,7 +98,7 @@ proc tree_levels {name loads root max_fanout} {
     set index 0
     foreach cluster [tree_split $items $max_fanout] {
       set buffer [odb::dbInst_create $block $master "tree_${name}_${level}_$index"]
-      set net [odb::dbNet_create $block "tree_${name}_${level}_$index"]
+      set net [odb::dbNet_create $block "tree_${name}_${level}_${index}_net"]
       lassign [tree_centre $cluster] x y
       tree_place $buffer $x $y
       set group [tree_group $cluster]
@@ -179,7 +179,7 @@ proc build_fanout_tree {name root {max_fanout 8}} {
   set inverted [dict get $loads 1]
   if {[llength $inverted]} {
     set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] "tree_${name}_invert"]
-    set net [odb::dbNet_create $block "tree_${name}_invert"]
+    set net [odb::dbNet_create $block "tree_${name}_invert_net"]
     [$inverter findITerm A] connect $root
     [$inverter findITerm Y] connect $net
     $net setDoNotTouch 1
