@@ -1,11 +1,19 @@
 include = "signoff/shimla_ref.limits.toml"
 design = "designs/shimla_ref.json"
+# The top's run times four partition views and draws and extracts a 9 mm2 die, which takes about three times the
+# tools' standard time.
 patience = 3
 
 [files]
 synth = "build/shimla_ref/1_synth.v"
 def = "build/shimla_ref/final/shimla_ref.def"
 gds = "build/shimla_ref/final/shimla_ref.gds"
+
+# DECKS
+# The kit's extra rules take over an hour on a die of 3.4 x 2.7 mm, and a release run leaves them out above 10,000
+# cells. The partitions, which hold every SRAM and most of the cells, run them in their own sign-off.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]

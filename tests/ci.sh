@@ -47,10 +47,13 @@ step splat_bank.scan make scan-splat_bank
 step planted-faults make equiv-fault scan-fault
 
 # TOP LAYOUT
-step shimla_ref.flow make shimla_ref-grt
+step shimla_ref.flow make shimla_ref
 step shimla_ref.stage python3 tests/stage_check.py build/shimla_ref/logs/7_grt.log 7_grt shimla_ref-grt signoff/pending
+step shimla_ref.route python3 tests/stage_check.py build/shimla_ref/logs/8_route.log 8_route shimla_ref-route signoff/pending
 step stage-check-fault bash -c "sed 's/^7_grt hold: worst [^ ]* ns/7_grt hold: worst -0.500 ns/' build/shimla_ref/logs/7_grt.log >build/ci/bad_grt.log && ! python3 tests/stage_check.py build/ci/bad_grt.log 7_grt shimla_ref-grt signoff/pending"
+step route-check-fault bash -c "sed 's/Number of violations = 0\\.\$/Number of violations = 12./' build/shimla_ref/logs/8_route.log >build/ci/bad_route.log && ! python3 tests/stage_check.py build/ci/bad_route.log 8_route shimla_ref-route signoff/pending"
 signoff_step shimla_ref.early signoff/shimla_ref.toml --early build/shimla_ref/5_place.def
+signoff_step shimla_ref.layout signoff/shimla_ref.toml --only placement,macros,grid,routing,antenna,slack,constrained,sdc
 step shimla_ref.channel make shimla_ref-channel
 step shimla_ref.equiv make equiv-shimla_ref
 step shimla_ref.scan make scan-shimla_ref

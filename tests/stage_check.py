@@ -54,6 +54,25 @@ def main():
         failures += state == "FAIL"
         print(f"{state} {key}: {tracks} tracks over on {overflow[-1][1]} gcell edges")
 
+    if stage.endswith("route"):
+        for key_suffix, pattern, what in (
+            ("drc", r"Number of violations = (\d+)\.", "router DRC violations"),
+            ("antenna", r"Found (\d+) net violations\.", "antenna net violations"),
+        ):
+            counts = re.findall(pattern, text)
+            key = f"{prefix}-{key_suffix}"
+            if not counts:
+                print(f"FAIL {key}: no count of {what} in {log}")
+                failures += 1
+                continue
+            count = int(counts[-1])
+            if count == 0:
+                state = "FAIL" if key in listed else "PASS"
+            else:
+                state = "OPEN" if key in listed else "FAIL"
+            failures += state == "FAIL"
+            print(f"{state} {key}: {count} {what}")
+
     print(f"{found} slack figures read, {failures} failures")
     return 1 if failures or found < 2 else 0
 

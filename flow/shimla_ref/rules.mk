@@ -28,9 +28,8 @@ shimla_ref_views = $(SHIMLA_REF_PARTITION_LEF) $(SHIMLA_REF_PARTITION_SLOW) $(SH
 
 shimla_ref: shimla_ref-channel shimla_ref-picture shimla_ref-final
 
-# The stage that the landing check takes the top to. Detailed routing does not close yet (signoff/pending), so
-# the check stops after global route with repair, and the top's equivalence and scan runs read that netlist.
-SHIMLA_REF_REACHED ?= shimla_ref-grt
+# The stage that the landing check takes the top to: its final layout, netlist, parasitics and merged GDS.
+SHIMLA_REF_REACHED ?= shimla_ref-final
 
 shimla_ref-synth:
 	@mkdir -p $(SHIMLA_REF_DIR)/reports
