@@ -17,41 +17,43 @@ name = "shift"
 sdc = ["constraints/splat_bank_shift.sdc"]
 
 # PORT BUDGETS
-# The partition's budgets are its own (first set, the plan's partition port table); the top's four
-# placements hold them. In shift the data ports keep a 4 ns budget and the chains 10 ns.
+# The maximum delays are the plan's first set. Each minimum delay is the shortest top-side delay of its group
+# over the top's four placements less a margin (the plan's partition port budgets), the same in both modes; the
+# dot stream's pins get minimum delays above zero, so they need their own entry in shift. In shift the data ports
+# keep a 4 ns budget and the chains 10 ns.
 [[timing.port]]
 name = "bank_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.05, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "req_ready*"
 modes = ["func"]
-input_ns = [0.0, 1.5]
+input_ns = [-0.05, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-output_ns = [0.0, 1.5]
+output_ns = [-0.1, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "dot_*"
 modes = ["func"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+input_ns = [0.05, 2.5]
+output_ns = [0.2, 2.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "cfg_r*"
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [-0.1, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -65,7 +67,7 @@ load_ff = 20
 [[timing.port]]
 name = "ret_*"
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [-0.1, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -81,7 +83,7 @@ load_ff = 20
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [-0.15, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -89,7 +91,15 @@ load_ff = 20
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+output_ns = [-0.15, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "dot_*"
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+output_ns = [0.2, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
