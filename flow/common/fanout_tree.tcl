@@ -105,6 +105,7 @@ proc tree_levels {name loads root max_fanout} {
       if {$group ne "NULL"} {
         $group addInst $buffer
       }
+      [$buffer findITerm X] connect $net
       foreach item $cluster {
         [lindex $item 0] connect $net
       }
