@@ -56,6 +56,10 @@ proc stitch {block chain start members} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
+  # A net that keeps the port's name would read as a second driver of the port in the written netlist.
+  if {$old ne "NULL" && [$old getName] eq [$scan_out getName] && [$block findNet "scan_chain_link_$chain"] eq "NULL"} {
+    $old rename "scan_chain_link_$chain"
+  }
   if {$old ne "NULL" && $old ne $start && [llength [$old getITerms]] == 1} {
     set driver [[lindex [$old getITerms] 0] getInst]
     if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
