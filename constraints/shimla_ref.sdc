@@ -14,9 +14,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  set_input_delay -clock core_clk -max 2.0 [get_ports scan_en]
-  set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
 }
 
 # PARTITION LANE INDEX
@@ -52,6 +49,17 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
+
+# SCAN ENABLE IN THE FLOW
+# The tester's scan enable is timed from the mean clock arrival, as the shift mode's scan ports are, so that its
+# balanced tree is not padded against the ideal clock edge.
+# Its paths into the APB domain would read as a core-to-APB crossing, which they are not: in shift both
+# domains run on the one tester clock of the shift constraints.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+  set_input_delay {*}$core_outside -max 2.0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+  set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
+}
 
 # DOT STREAM, WEST EDGE
 set dot_inputs [get_ports {dot_valid dot_data[*]}]

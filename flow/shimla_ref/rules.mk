@@ -23,7 +23,7 @@ shimla_ref_env = env DESIGN_NAME=shimla_ref \
 shimla_ref_views = $(SHIMLA_REF_PARTITION_LEF) $(SHIMLA_REF_PARTITION_SLOW) $(SHIMLA_REF_PARTITION_FAST)
 
 .PHONY: shimla_ref shimla_ref-synth shimla_ref-floorplan shimla_ref-scan shimla_ref-power shimla_ref-place \
-  shimla_ref-channel shimla_ref-picture shimla_ref-cts shimla_ref-grt shimla_ref-congestion shimla_ref-route \
+  shimla_ref-channel shimla_ref-picture shimla_ref-cts shimla_ref-grt shimla_ref-congestion shimla_ref-route shimla_ref-eco \
   shimla_ref-final clean-shimla_ref
 
 shimla_ref: shimla_ref-channel shimla_ref-picture shimla_ref-final
@@ -105,20 +105,28 @@ shimla_ref-route: shimla_ref-grt
 	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/7_grt.odb OUTPUT=$(SHIMLA_REF_DIR)/8_route.odb CLOCK_TREE_BUILT=1 \
 	  $(ROUTER) flow/shimla_ref/route.tcl
 
+# Timing repair on the routed wires' extraction, then detailed routing again: the last violations are mended here.
+shimla_ref-eco: shimla_ref-route
+	@$(STAGE) $(shimla_ref_keys)/eco.key "$(SHIMLA_REF_DIR)/8_eco.odb" \
+	  "$(shimla_ref_keys)/route.key flow/shimla_ref/eco.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  $(shimla_ref_logs)/8_eco.log \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/8_route.odb OUTPUT=$(SHIMLA_REF_DIR)/8_eco.odb CLOCK_TREE_BUILT=1 \
+	  $(ROUTER) flow/shimla_ref/eco.tcl
+
 # Layout, netlist and parasitics, then the GDS: the cells' and the partitions' layouts under the router's DEF.
 # The partition's GDS carries its SRAMs.
 SHIMLA_REF_FINAL := $(SHIMLA_REF_DIR)/final
-shimla_ref-final: shimla_ref-route
+shimla_ref-final: shimla_ref-eco
 	@$(STAGE) $(shimla_ref_keys)/final.key "$(SHIMLA_REF_FINAL)/shimla_ref.def $(SHIMLA_REF_FINAL)/shimla_ref.v $(SHIMLA_REF_FINAL)/shimla_ref.spef" \
-	  "$(shimla_ref_keys)/route.key flow/shimla_ref/final.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  "$(shimla_ref_keys)/eco.key flow/shimla_ref/final.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
 	  $(shimla_ref_logs)/9_final.log \
-	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/8_route.odb OUTPUT=$(SHIMLA_REF_FINAL)/shimla_ref.odb CLOCK_TREE_BUILT=1 \
+	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/8_eco.odb OUTPUT=$(SHIMLA_REF_FINAL)/shimla_ref.odb CLOCK_TREE_BUILT=1 \
 	  $(ROUTER) flow/shimla_ref/final.tcl
 	@$(STAGE) $(shimla_ref_keys)/gds.key "$(SHIMLA_REF_FINAL)/shimla_ref.gds" \
 	  "$(shimla_ref_keys)/final.key flow/common/merge_gds.py $(SPLAT_BANK_GDS)" $(shimla_ref_logs)/9_gds.log \
 	  $(MERGE_GDS) -rd def_file=$(SHIMLA_REF_FINAL)/shimla_ref.def -rd out=$(SHIMLA_REF_FINAL)/shimla_ref.gds \
 	  -rd map_file=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(SC_LEF) $(SHIMLA_REF_PARTITION_LEF)" \
-	  -rd gds="$(SC_GDS) $(SPLAT_BANK_GDS)"
+	  -rd gds="$(SC_GDS) $(SPLAT_BANK_GDS)" -rd blocks=splat_bank
 
 clean-shimla_ref:
 	rm -rf $(SHIMLA_REF_DIR)

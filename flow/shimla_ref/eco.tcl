@@ -1,0 +1,42 @@
+source flow/common/open.tcl
+set_thread_count 6
+
+# ROUNDS
+# The centre's detours make the routed slot-to-centre paths up to 0.5 ns slower than global route's estimate, and
+# the cells that drive them were sized for that estimate. Each round repairs on the global route of the routed
+# layout, routes in detail again and reads the slack on the new extraction. Rounds stop once setup is met.
+set spef $::env(RESULTS_DIR)/8_eco.spef
+extract_for_timing $spef
+report_stage 8_eco_before
+for {set round 1} {$round <= 3} {incr round} {
+  if {[sta::worst_slack -max] >= 0} break
+
+  # REPAIR
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+
+  # DETAILED ROUTE
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+    -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt -verbose 1
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/8_eco_antenna.rpt] > 0} {
+    repair_antennas -ratio_margin 30
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+      -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt -verbose 1
+    check_antennas -report_file $::env(REPORTS_DIR)/8_eco_antenna.rpt
+  }
+  extract_for_timing $spef
+  report_stage 8_eco_round_$round
+}
+
+# REPORTS
+write_db $::env(OUTPUT)
+report_stage 8_eco
+source flow/shimla_ref/report_paths.tcl
