@@ -1,11 +1,11 @@
 name,figure,value
-splat_bank,bench_cycles,124531
-splat_bank,bench_dots_per_kcycle,1616
+splat_bank,bench_cycles,133071
+splat_bank,bench_dots_per_kcycle,1622
 splat_bank,bench_dots_per_kcycle_zero,1562
 splat_bank,bench_one_lane_beats_per_kcycle,491
 splat_bank,bench_one_lane_peak_beats_per_kcycle,500
-splat_bank,bench_window_end_ns,744172
-splat_bank,bench_window_start_ns,629758
+splat_bank,bench_window_end_ns,799085
+splat_bank,bench_window_start_ns,685046
 splat_bank,cell_area_um2,280486
 splat_bank,core_area_um2,1.38906e+06
 splat_bank,die_area_um2,1.43996e+06
@@ -14,7 +14,7 @@ splat_bank,exceptions,8
 splat_bank,hold_slack_ns,0.070466
 splat_bank,max_delays_ns,6
 splat_bank,period_ns,6.451
-splat_bank,power_mw,11.6083
+splat_bank,power_mw,10.9772
 splat_bank,setup_slack_ns,0.060368
 splat_bank,synth_cells,10128
 splat_bank,timed_endpoints,12751
