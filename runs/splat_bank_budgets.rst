@@ -325,3 +325,24 @@ Left unchecked
 - No top has been rebuilt on the new partition, and flat timing has not been run with it.
 - The maximum delays do not hold on any of the three layouts (the plan lists why), so the set holds in all four
   placements for hold only.
+
+Sign-off after the route margin
+-------------------------------
+
+The route stage's repair on the router's own extraction now keeps 0.12 ns of setup in hand (commit 230e036), which
+covers the 12% higher wire capacitance of sign-off's slow corner. The rebuilt partition then read +0.073 ns in the
+router, and sign-off +0.020 ns setup and +0.040 ns hold. The first whole run (part_full2) failed only on the stale
+recorded row, which a ``--only bench,power --record`` run renewed (commit d8e934a), and the next whole run
+passed.
+
+::
+
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS splat_bank: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The figures are setup +0.020 ns at the slow corner, hold +0.040 ns at the fast one, 10.977 mW, IR drop 0.024%, 9,748
+cells after layout and 10,128 synthesized (build/signoff/part_full3, on commit 230e036 with the budgets of 2caf18a).
