@@ -78,6 +78,12 @@ lef = "build/splat_bank/abstract/splat_bank.lef"
 gds = "build/splat_bank/final/splat_bank.gds"
 lib = { slow = "build/splat_bank/abstract/splat_bank_slow.lib", typical = "build/splat_bank/abstract/splat_bank_typ.lib", fast = "build/splat_bank/abstract/splat_bank_fast.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits select nothing"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -86,6 +92,65 @@ stage = "layout"
 reason = "scan flops are swapped in and the nine chains stitched by location after placement"
 
 # CROSSINGS
+# The top hands the raw core reset to each partition, which releases it through its own synchronizer and checks
+# that chain in its own sign-off.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes the core reset itself; the partition's sign-off checks that synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the APB reset synchronizer in scan shift, so the tester drives the reset directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stages"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through its pclk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_apb_reset_core.stages"]
+reason = "the APB reset reaches the core end of the handshake through two clk flops, so both its edges are synchronous there"
+
+# APB TO CORE HANDSHAKE
+# A request toggle crosses through two flops each way; address, direction and write data are held in pclk
+# registers from before the request until the acknowledge returns, and the core's answer likewise.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request"]
+to = ["u_core_regs.u_request_sync.stages"]
+reason = "request toggle of the APB handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.acknowledge"]
+to = ["u_apb_slave.u_acknowledge_sync.stages"]
+reason = "acknowledge toggle of the APB handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_retire.window_ready"]
+to = ["u_apb_slave.u_ready_sync.stages"]
+reason = "READY status level, read over APB"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_addr", "u_apb_slave.hold_write", "u_apb_slave.hold_wdata"]
+reason = "held in pclk registers from before the request toggle until its acknowledge returns, and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_data", "u_core_regs.response_error"]
+reason = "held in clk registers from before the acknowledge toggle until the next request, and taken by APB on the synchronized acknowledge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
