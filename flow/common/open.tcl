@@ -32,6 +32,9 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 source flow/common/report.tcl
+if {[wire_scale slow] != 1.0} {
+  wire_corners
+}
 
 # HOOKS
 proc run_hook {name} {

@@ -17,6 +17,59 @@ proc extract_for_timing {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+    read_spef -corner [$corner name] [corner_spef $spef [$corner name]]
+  }
+}
+
+# WIRE CORNERS
+# Sign-off reads wire capacitance 12% higher at the slow corner and 12% lower at the fast one. With WIRE_CORNERS
+# set, estimates and extracted wires follow it: a copy of the SPEF a corner with its capacitance unit scaled.
+proc wire_scale {corner} {
+  if {![info exists ::env(WIRE_CORNERS)] || !$::env(WIRE_CORNERS)} {
+    return 1.0
+  }
+  return [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+}
+
+proc corner_spef {spef corner {folder ""}} {
+  set scale [wire_scale $corner]
+  if {$scale == 1.0} {
+    return $spef
+  }
+  if {$folder eq ""} {
+    set folder [file dirname $spef]
+  }
+  set copy [file join $folder [file rootname [file tail $spef]]_$corner.spef]
+  set in [open $spef]
+  set out [open $copy w]
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set scaled 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$scaled} {
+    error "$spef has no C_UNIT line to scale"
+  }
+  return $copy
+}
+
+proc wire_corners {} {
+  set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $rc] "\n"]
+  close $rc
+  foreach corner {slow fast} {
+    set scale [wire_scale $corner]
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+        set_wire_rc -corner $corner $kind -resistance $r -capacitance [expr {$c * $scale}]
+      }
+    }
   }
 }

@@ -26,10 +26,16 @@ read_sdc $::env(SDC_FILE)
 
 # PARASITICS
 # The constraints come first, because a load set after the parasitics is timed wrongly.
-read_spef $::env(TOP_SPEF)
+# Both levels' wires take the corner's capacitance scale, as in sign-off.
+source flow/common/report.tcl
+set ::env(WIRE_CORNERS) 1
+set top_spef [corner_spef $::env(TOP_SPEF) $corner $reports]
+set partition_spef [corner_spef $::env(PARTITION_SPEF) $corner $reports]
+read_spef $top_spef
 foreach partition $partitions {
-  read_spef -path $partition $::env(PARTITION_SPEF)
+  read_spef -path $partition $partition_spef
 }
+puts "wire capacitance scale at $corner: [wire_scale $corner]"
 puts "top parasitics: $::env(TOP_SOURCE)"
 puts "partition parasitics: $::env(PARTITION_SPEF)"
 

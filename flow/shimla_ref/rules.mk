@@ -19,7 +19,7 @@ shimla_ref_env = env DESIGN_NAME=shimla_ref \
   MACRO_LEFS="$(SHIMLA_REF_PARTITION_LEF)" \
   SLOW_LIB_FILES="$(filter %stdcell_slow_1p08V_125C.lib,$(SLOW_LIB_FILES)) $(SHIMLA_REF_PARTITION_SLOW)" \
   FAST_LIB_FILES="$(filter %stdcell_fast_1p32V_m40C.lib,$(FAST_LIB_FILES)) $(SHIMLA_REF_PARTITION_FAST)" \
-  SPINE_WIDTH=$(SHIMLA_REF_SPINE)
+  SPINE_WIDTH=$(SHIMLA_REF_SPINE) WIRE_CORNERS=1
 shimla_ref_views = $(SHIMLA_REF_PARTITION_LEF) $(SHIMLA_REF_PARTITION_SLOW) $(SHIMLA_REF_PARTITION_FAST)
 
 .PHONY: shimla_ref shimla_ref-synth shimla_ref-floorplan shimla_ref-scan shimla_ref-power shimla_ref-place \
