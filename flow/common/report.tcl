@@ -14,6 +14,9 @@ proc report_stage {stage} {
 # Extracted parasitics for every corner. The extraction alone left the corners' wires unannotated in a fresh
 # session (0 fF on clk against 54 fF in its SPEF), so they go through a SPEF file.
 proc extract_for_timing {spef} {
+  if {[wire_scale slow] != 1.0} {
+    kit_cut_resistance
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner [sta::corners] {
@@ -58,6 +61,21 @@ proc corner_spef {spef corner {folder ""}} {
   return $copy
 }
 
+# The kit's resistance of one cut, in ohms. The platform's technology LEF and RC settings give a tenth of it for
+# Via1 to Via4, which made long nets across the spine read about 1 ns faster than in sign-off.
+set ::kit_cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc kit_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::kit_cuts {
+    set found [$tech findLayer $layer]
+    if {$found eq "NULL"} {
+      error "no cut layer $layer in the technology"
+    }
+    $found setResistance $ohms
+  }
+}
+
 proc wire_corners {} {
   set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
   set lines [split [read $rc] "\n"]
@@ -69,6 +87,11 @@ proc wire_corners {} {
         set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
       } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
         set_wire_rc -corner $corner $kind -resistance $r -capacitance [expr {$c * $scale}]
+      }
+    }
+    dict for {layer ohms} $::kit_cuts {
+      if {$layer ne "Cont"} {
+        set_layer_rc -corner $corner -via $layer -resistance [expr {$ohms / 1000.0}]
       }
     }
   }
