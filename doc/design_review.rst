@@ -76,34 +76,37 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        width set at global route, cross-spine paths budgeted for 1.5 mm
      - Top placement and global route with the congestion map, the channel-width check, placed timing of the grant
        loop and the centre-to-bank path
-     - Open. The spine is 0.9 mm and the partition pins are spread over the whole edge. Global route leaves 29,993
-       overflowed tracks after repair in run 10 (2,500 in run 5, before the clock tree). The channel check passes with
-       no plain strip in the spine. After repair at global route the grant loop misses by 0.518 ns and the slot to
-       centre path by 0.602 ns, and the centre to bank path has 2.892 ns of slack (runs/shimla_ref_layout.rst, run 10).
-       A detailed route trial on run 7 stopped at 4,881 markers
+     - Partly closed. The partition pins are spread over the whole edge and the channel check passes with no plain
+       strip. At a 0.9 mm spine the detailed route ended at 21,705 violations around the channel (run 11), so the
+       spine is 1.2 mm: global route leaves 181 tracks over with no edge short, and the detailed route ends clean (run
+       14 onward, runs/shimla_ref_layout.rst). After the routed repair the slot to centre and grant loop paths miss by
+       0.829 ns in sign-off (0.850 ns in the flow, which now uses sign-off's wire corners and the kit's cut
+       resistances), and the centre to bank path has about 1.9 ns of slack (runs/shimla_ref_signoff_1.rst). The
+       grant loop and the stacked output selects are the open cause
    * - R7
      - Partition latency is partly wire, the top's padding is gates, and they scale differently, so hold from the
        output registers to the bank port registers fails at the fast corner on about 670 inputs
      - high
      - Padding in the common trunk, balance checked at both corners, minimum delays in the partition port budgets
      - Flat timing with extracted parasitics at both corners, insertion delay and skew at both corners
-     - Open. Flat timing with extracted parasitics at both corners waits for the top to route. The flat estimate on run
-       10's global-route database (build/flat/session) gives hold slack from the output registers to the bank port
-       registers of 0.364 ns at the fast corner and 1.052 ns at the slow one, worst hold 0.049 ns fast, and an insertion
-       delay of 2.375 ns slow and 1.005 ns fast with skew 0.439 and 0.181 ns. The partition's sign-off puts its
-       registers at 1.282 to 1.477 ns slow and 0.536 to 0.625 ns fast (splat_bank_signoff_1). The top's tree takes its
-       extra delay in its own subtree, not in a common trunk (run 7)
+     - Partly closed. Flat timing on both levels' extracted parasitics (make flat at the landing commit) gives hold slack of
+       0.307 ns from the output registers to the bank port registers at the fast corner (0.943 ns at the slow one), and
+       0.046 ns worst hold over both levels, so the 670 hold misses of the case do not occur. Insertion delay is
+       2.736 ns slow and 1.161 ns fast, with skew 0.545 and 0.231 ns over every flop and SRAM clock pin of both levels. The minimum delays of the
+       partition port budgets are derived from the top's placements (runs/splat_bank_budgets.rst). Open: the top's
+       tree still takes its extra delay in the top flops' own subtree, not in a common trunk, and flat setup misses by
+       0.145 ns on a partition request to slot path
    * - R8
      - An early clock on the macros spends half the 0.7 ns skew limit while the read path has 0.3 ns of slack without
        it, and the macro hold figures were too low
      - medium
      - Macros clocked with their registers, delay cells on macro inputs
      - Routed timing of the macro read and input paths at both corners and the skew check
-     - Partly covered. The partition's sign-off passes setup at 0.023 ns slow and hold at 0.030 ns fast with extracted
-       parasitics, macro paths included (splat_bank_signoff_1). Its SRAM clock pins arrive about 0.2 ns ahead of the
-       registers' mean, a spread of 0.47 ns slow and 0.19 ns fast, which the plan does not intend. The flat clock check
-       passes at both corners on the estimate with skew 0.439 and 0.181 ns, the earliest pin an SRAM clock pin
-       (build/flat/session). The top is not routed
+     - Partly covered. The partition's sign-off passes setup at 0.020 ns slow and hold at 0.040 ns fast with extracted
+       parasitics, macro paths included (runs/splat_bank_budgets.rst, SIGNOFF PASS). Its SRAM clock pins still arrive
+       ahead of the registers' mean, which the plan does not intend: the flat clock check's earliest pin is an SRAM
+       clock pin, and the skew over both levels is 0.545 ns slow and 0.231 ns fast, within the 0.7 ns limit (make flat
+       at the landing commit)
    * - R9
      - An update two cycles behind another to the same word reads at the edge of the older write, where the macro's
        read data is undefined
@@ -120,9 +123,9 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        for hold), our tree aimed close to 5.1 ns, the check repeated in flat timing
      - Constraints of both streams, flat timing with the measured trees
      - Open. The constraints count both streams' budgets from the mean clock arrival at our registers, which is the
-       locked rule, so the fix is not in them. The flat estimate puts the latest arrival at 2.375 ns at the slow corner
-       (build/flat/session), about 2.7 ns short of the neighbours' 5.1 ns, so the case's hidden loss would be larger
-       than the 1.1 ns worked above
+       locked rule, so the fix is not in them. Flat timing on the routed top puts the latest arrival at 2.736 ns at the
+       slow corner (make flat at the landing commit), about 2.4 ns short of the neighbours' 5.1 ns, so the case's hidden loss
+       would be larger than the 1.1 ns worked above
    * - S2
      - The page ended by an APB command after the dots, so lanes could not drop rows beyond the last row, and those
        rows leaked into the next page. A beat sent before the command took effect became a line of the old page

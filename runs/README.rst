@@ -108,6 +108,42 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 29,993
      - 
      - 1,122,843 um2 cells, 3103 x 2691 um die
+   * - shimla_ref run 11 (route trial)
+     - shimla_ref
+     - detailed route, not closed
+     - -0.602
+     - -255.8
+     - +0.058
+     - 29,993
+     - (21,705)
+     - 1,122,843 um2 cells, 0.9 mm spine
+   * - shimla_ref run 14
+     - shimla_ref
+     - routed, routed repair, final GDS
+     - -0.037
+     - -0.037
+     - +0.067
+     - 131
+     - (0)
+     - 3403 x 2691 um die, 1.2 mm spine
+   * - shimla_ref run 16
+     - shimla_ref
+     - routed, routed repair, final GDS, whole sign-off
+     - -0.829 (sign-off)
+     - see shimla_ref_signoff_1
+     - +0.052
+     - 203
+     - 0 (0)
+     - 3403 x 2691 um die, 1.2 mm spine
+   * - splat_bank part_full3
+     - splat_bank
+     - routed, whole sign-off, PASS
+     - +0.020
+     - 0
+     - +0.040
+     - 0
+     - 0 (0)
+     - 9,748 cells, 1.44 mm2 die
 
-The top's runs 0 to 10 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
+The top's runs 0 to 16 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.

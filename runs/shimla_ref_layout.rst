@@ -232,3 +232,199 @@ Not done
   stays 3,103 x 2,691 um.
 - No flat timing, no extracted timing of the top, no fast-corner clock balance and no sign-off run.
 - Antenna diodes beside the partitions' inputs, which the partition's abstract does not show, were not added.
+
+Round three: reset and scan enable trees, spine 1,200 um
+--------------------------------------------------------
+
+The grant loop change of commit 75c3337 shortened the loop in synthesis (22 against 26 cells) but added 4,600 cells,
+mostly buffer trees that carry each slot's grant from the centre to every next-state register of the slot. Global
+route then left 80,753 tracks over, with 19,925 gcell edges short of tracks, and -2.308 ns after repair. We returned
+the slot and arbiter to their earlier form (commit 7e2f974), which repeats run 10 to the last figure (run 11).
+
+Run 11's worst paths after repair at global route came from three classes of about equal weight.
+
+::
+
+   u_core_reset.stages[1] -> u_xbar.g_slot[25].u_slot.head_select[0]   recovery  -0.411
+   u_xbar.g_slot[30].u_slot.head_select[1] -> g_port[0] bank_data[30]  setup     -0.602
+   u_xbar.g_slot[10].u_slot.head_select[0] -> g_slot[29] head_select   setup     -0.518
+
+The reset path ran through 45 slew buffers in a chain from the synchronizer's test-mode mux to its last register,
+and scan enable reached its 6,724 registers through 1,208 buffers and inverter pairs. Repair buffers a net of
+thousands of loads that way and does not mend it later. A new placement step (flow/common/fanout_tree.tcl) strips
+those buffers and rebuilds each net as a tree by recursive bisection of its loads' places, at most eight loads a
+buffer, and keeps the tree from later repair. The core reset (780 reset pins, since the other registers carry no
+reset) takes three levels and scan enable four.
+
+We routed run 11 in detail to see where global route's overflow would land. The router ended its first route at
+27,121 violations and stopped, because the count fell too little from its peak, and 21,705 remained after the
+antenna round. 97% of the markers lay in the 400 um band around the channel (y 1,200 to 1,600 um), mostly shorts and
+spacing on Metal2 (9,291), Metal3 (4,613) and Metal5 (4,262). Extraction then refused the shorted layout. The band
+holds the stacked output slices, through which all 512 grants and every slot's data run up and down, so the vertical
+layers ran out there first (Metal4 at 70% and TopMetal1 at 81% of their derated tracks over the whole die).
+
+Run 13 widened the spine from 900 to 1,200 um. Global route left 72 tracks over on 71 gcell edges, none short of
+tracks, and the detailed route ended with no violation and no antenna fault. The die grows from 3,103 x 2,691 um to
+3,403 x 2,691 um.
+
+Runs 12 and 13 carried a fault of the new tree step: no tree buffer's output was connected, so the reset and scan
+enable reached no register and their paths were not timed. Their slack figures (+0.076 ns at global route and
++0.034 ns routed in run 13) are void, and we keep only their overflow and routing results. The first whole sign-off
+of the top, on run 13 (build/signoff/top_full1, stopped after the layout checks), found it.
+
+::
+
+   fail undriven: 1076 undriven nets and pins ...: tree_reset0_0_0.A, tree_reset0_0_1.A, ...
+   error run: the workload test=workload fails on the final netlist: BENCH FAIL 80253.7 ns: READY never rose
+   fail gds/cells: 6 cells differ between the GDS and the database: u_part1 (splat_bank) is not at (555.84, 2024.19)
+   fail nets: 8 nets break an antenna rule: net108028 on Metal3 at u_part1/bank_data[124] (ratio 379.63, at most 200.00)
+   fail drivers: 8 nets with drivers that can fight ...: scan_out[0], scan_out[1], ...
+   fail unlisted/func: 118 crossings with no [[crossing]] entry
+
+Run 14 carries the fixes, each in a commit of its own: the tree buffers drive their nets, the GDS merge places the
+mirrored partitions from their DEF places, the scan stitch renames the partition chain's net that kept the port's
+name, every partition input gets a diode beside its pin (996), and the flow times scan enable from the mean clock
+arrival, as sign-off times the shift mode's scan ports, instead of reading 2,090 hold misses against the ideal edge.
+The crossings are listed in the top's sign-off configuration.
+
+With the trees real, the detailed route came out 0.3 to 0.5 ns slower than global route's estimate on the slot to
+centre paths, because of the detours around the channel, and the cells on those paths were sized for the estimate.
+In run 14's first build a 1.6 ns slew on an a22oi_1 driving 0.126 pF across the centre cost 1.3 ns alone. A new
+stage after the route (flow/shimla_ref/eco.tcl) repairs on the global route of the routed layout, routes again and
+reads the slack on the new extraction, up to three rounds. It took that build from -0.723 to -0.171 ns, and the
+landing build of run 14 from -0.039 to -0.037 ns. Setting the repair's price of area lower in that stage changed
+nothing (-0.168 ns), so that setting was not kept.
+
+.. list-table:: Round three, slow corner setup and fast corner hold
+   :header-rows: 1
+
+   * - run
+     - spine (um)
+     - placed WNS (ns)
+     - clock tree WNS (ns)
+     - global route WNS before / after repair (ns)
+     - routed WNS (ns)
+     - hold (ns)
+     - overflow (tracks)
+     - router violations
+   * - 11, slot and arbiter returned
+     - 900
+     - -0.376
+     - -0.210
+     - -0.930 / -0.602
+     - not extracted
+     - +0.058
+     - 29,993
+     - 27,121, then 21,705
+   * - 12, trees (outputs open)
+     - 900
+     - void
+     - void
+     - void
+     - not run
+     - void
+     - 31,797
+     - not run
+   * - 13, spine 1,200 um (trees open)
+     - 1,200
+     - void
+     - void
+     - void
+     - void
+     - void
+     - 72
+     - 0, antenna 0
+   * - 14, fixes and routed repair
+     - 1,200
+     - -1.347
+     - -1.129
+     - -1.313 / -0.248
+     - -0.039, after repair rounds -0.037
+     - +0.067
+     - 131
+     - 0, antenna 0
+
+Placed slack moves far between runs that change little. Run 14's first build placed at -0.555 ns and its landing
+build, which differs only in the flow's scan enable constraints, at -1.347 ns, with the slot to centre paths at
+-4.2 ns before repair. Placement repair then gives up early, since it judges a miss of over 10% out of reach. The
+repair at global route brings both builds to about -0.25 ns. The placed figure is therefore no longer within the 5%
+that the trial netlist met (+0.157 ns at 75c3337), and the crossbar's placement is the cause.
+
+The repair reports crosstalk on the reset tree: 15 nets ahead of reset pins, among them the tree's top net
+``tree_reset0_2_0_net``, could move by up to 0.79 of the supply when their neighbours switch. Sign-off does not
+judge crosstalk, and no spacing or shielding rule has been put on the tree yet.
+
+Round four: timing the layout as sign-off does
+----------------------------------------------
+
+The first whole sign-off of run 14 (build/signoff/top_full2) read -0.541 ns of setup where the flow read -0.037 ns,
+with 800 endpoints missing. Two differences in the wires explain it, and each is now in the top's flow.
+
+- Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one (the ``*C_UNIT`` of
+  its SPEF per corner). The flow read nominal wires. Run 15 gives the estimates and each corner's copy of the
+  extraction the same scale. The flow then read -0.028 ns, and sign-off -0.606 ns on that layout.
+- Sign-off extracts with the kit's resistance of one cut, 20 ohm for Via1 to Via4, and the platform's settings give
+  2 ohm. On the worst path of run 15 in sign-off, a buffer_4 driving a 407 fF net across the spine took 1.56 ns. Run
+  16 sets the kit's cut resistances in the top's estimates and extraction.
+
+.. list-table:: Flow against sign-off, slow corner setup on the same layout (ns)
+   :header-rows: 1
+
+   * - run
+     - flow after routed repair
+     - sign-off
+     - difference
+   * - 14, nominal wires
+     - -0.037
+     - -0.541
+     - 0.50
+   * - 15, capacitance scaled
+     - -0.028
+     - -0.606
+     - 0.58
+   * - 16, and the kit's cuts
+     - -0.850
+     - -0.829
+     - -0.02
+
+Run 16 is the first whose flow predicts sign-off, and its repair now works on the true wires. It does not meet the
+period: global route leaves -0.753 ns after repair (203 tracks over, none short of tracks), the detailed route -1.066
+ns, and three rounds of routed repair end at -0.850 ns with hold +0.052 ns, no router violation and no antenna fault.
+The misses are the crossbar's slot to centre paths (-0.850 ns) and grant loop (-0.747 ns), each about 22 levels of
+logic with nets of up to 0.5 pF across the centre of the spine. We have three well-founded attempts at this target
+behind us (the grant loop change of round two, the wider spine and trees of round three, and the routed repair with
+true wires here). What is left is in the RTL, the grant loop and the stacked output selects, and RTL freeze has been
+declared, so the miss stays listed with its figure.
+
+.. list-table:: Round four
+   :header-rows: 1
+
+   * - run
+     - placed WNS (ns)
+     - clock tree WNS (ns)
+     - global route WNS after repair (ns)
+     - routed WNS, after repair (ns)
+     - hold (ns)
+     - overflow (tracks)
+     - router violations
+   * - 15, capacitance scaled
+     - -0.755
+     - -0.944
+     - -0.451
+     - -0.241, -0.028
+     - +0.058
+     - 181
+     - 0, antenna 0
+   * - 16, and the kit's cuts
+     - -1.285
+     - -0.992
+     - -0.753
+     - -1.066, -0.850
+     - +0.052
+     - 203
+     - 0, antenna 0
+
+Flat timing of run 16 across both levels with each level's extraction reads -0.850 ns setup at the slow corner and
++0.046 ns hold at the fast one. The clock reaches every flop and SRAM clock pin of both levels within 2.736 ns at the
+slow corner and 1.161 ns at the fast one, with skew 0.545 and 0.231 ns. The partition's own parasitics there keep the
+platform's cut resistance, so its paths read a little fast.

@@ -1,4 +1,24 @@
 name,figure,value
+shimla_ref,bench_cycles,133071
+shimla_ref,bench_dots_per_kcycle,1622
+shimla_ref,bench_dots_per_kcycle_zero,1562
+shimla_ref,bench_one_lane_beats_per_kcycle,491
+shimla_ref,bench_one_lane_peak_beats_per_kcycle,500
+shimla_ref,bench_window_end_ns,799085
+shimla_ref,bench_window_start_ns,685046
+shimla_ref,cell_area_um2,1.18954e+06
+shimla_ref,core_area_um2,9.05383e+06
+shimla_ref,die_area_um2,9.15924e+06
+shimla_ref,excepted_endpoints,2040
+shimla_ref,exceptions,22
+shimla_ref,hold_slack_ns,0.054854
+shimla_ref,max_delays_ns,6
+shimla_ref,period_ns,6.451
+shimla_ref,power_mw,78.9851
+shimla_ref,setup_slack_ns,-0.829414
+shimla_ref,synth_cells,52962
+shimla_ref,timed_endpoints,29978
+shimla_ref,wire_length_um,1.06848e+07
 splat_bank,bench_cycles,133071
 splat_bank,bench_dots_per_kcycle,1622
 splat_bank,bench_dots_per_kcycle_zero,1562

@@ -213,3 +213,13 @@ What was not run
 * A page with ``ref_ready`` held low at times. Retire then falls behind and the row interlock can stall the dot port.
 * The peak rate with only one lane's nozzles firing, which the testbench measures.
 * Other seeds. The figures rest on one misdirection pattern per kind.
+
+Bench seeds against the model
+-----------------------------
+
+The bench holds its full pages to within 3% of the model's steady mean, and the committed seed passes (1,622 dots a
+kilocycle at typical misdirection, 1,562 at zero). With other seeds of the workload run the RTL renders faster than
+the model predicts: ``+seed=2`` gave 1,684 and ``+seed=4`` gave 1,683 dots a kilocycle, 5.5% above the model's 1,596,
+so the 3% band fails there. The zero-misdirection run stayed within the band for seeds 2 to 4. The model therefore
+under-predicts the RTL on some misdirection patterns, and the band holds for the committed seed only. Both figures
+stay far above the 1,250 that the requirements ask. The cause in the model has not been found.

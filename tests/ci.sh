@@ -1,6 +1,7 @@
 #!/bin/bash
-# Every landing: the sign-off's function and early checks, the flow at full size through detailed routing at both
-# levels with its layout judged against signoff/pending, equivalence, and the project's own checks.
+# Every landing: the sign-off's function checks with mutants and coverage (the RTL is frozen) and its early checks,
+# the flow at full size through detailed routing at both levels with the layout judged against signoff/pending,
+# equivalence, and the project's own checks.
 set -u
 cd "$(dirname "$0")/.."
 jobs=${CI_JOBS:-8}
@@ -33,8 +34,8 @@ signoff_step() {
 }
 
 # FUNCTION
-signoff_step shimla_ref.function signoff/shimla_ref.toml --only lock,design,bench,mutants
-signoff_step splat_bank.function signoff/splat_bank.toml --only lock,design,bench,mutants
+signoff_step shimla_ref.function signoff/shimla_ref.toml --only lock,design,bench,mutants,coverage
+signoff_step splat_bank.function signoff/splat_bank.toml --only lock,design,bench,mutants,coverage
 step checks-sim make checks-sim
 
 # PARTITION LAYOUT
@@ -49,9 +50,9 @@ step planted-faults make equiv-fault scan-fault
 # TOP LAYOUT
 step shimla_ref.flow make shimla_ref
 step shimla_ref.stage python3 tests/stage_check.py build/shimla_ref/logs/7_grt.log 7_grt shimla_ref-grt signoff/pending
-step shimla_ref.route python3 tests/stage_check.py build/shimla_ref/logs/8_route.log 8_route shimla_ref-route signoff/pending
+step shimla_ref.eco python3 tests/stage_check.py build/shimla_ref/logs/8_eco.log 8_eco shimla_ref-eco signoff/pending
 step stage-check-fault bash -c "sed 's/^7_grt hold: worst [^ ]* ns/7_grt hold: worst -0.500 ns/' build/shimla_ref/logs/7_grt.log >build/ci/bad_grt.log && ! python3 tests/stage_check.py build/ci/bad_grt.log 7_grt shimla_ref-grt signoff/pending"
-step route-check-fault bash -c "sed 's/Number of violations = 0\\.\$/Number of violations = 12./' build/shimla_ref/logs/8_route.log >build/ci/bad_route.log && ! python3 tests/stage_check.py build/ci/bad_route.log 8_route shimla_ref-route signoff/pending"
+step route-check-fault bash -c "sed 's/Number of violations = 0\\.\$/Number of violations = 12./' build/shimla_ref/logs/8_eco.log >build/ci/bad_eco.log && ! python3 tests/stage_check.py build/ci/bad_eco.log 8_eco shimla_ref-eco signoff/pending"
 signoff_step shimla_ref.early signoff/shimla_ref.toml --early build/shimla_ref/5_place.def
 signoff_step shimla_ref.layout signoff/shimla_ref.toml --only placement,macros,grid,routing,antenna,slack,constrained,sdc
 step shimla_ref.channel make shimla_ref-channel

@@ -54,7 +54,7 @@ def main():
         failures += state == "FAIL"
         print(f"{state} {key}: {tracks} tracks over on {overflow[-1][1]} gcell edges")
 
-    if stage.endswith("route"):
+    if stage.endswith(("route", "eco")):
         for key_suffix, pattern, what in (
             ("drc", r"Number of violations = (\d+)\.", "router DRC violations"),
             ("antenna", r"Found (\d+) net violations\.", "antenna net violations"),
