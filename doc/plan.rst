@@ -214,32 +214,46 @@ The estimate did not hold. The top synthesized to 53,734 cells, about 48,000 of 
 allowed. We never ran a 0.45 mm spine. The first top layout started at 0.6 mm, where global route left 409,850
 overflowed tracks (runs/README.rst, spine 600). Trials at 0.8 and 1.0 mm left about 71,000 and 13,000 with other
 Metal2 and Metal3 capacity adjustments, so they are not directly comparable, and 0.9 mm left 21,233 (run 0 of
-runs/shimla_ref_layout.rst). We took 0.9 mm. Global route has not yet run without overflow at that width, so no
-narrower spine was tried. The channel is the row multiple just under 40 um, ten rows of 3.78 um.
+runs/shimla_ref_layout.rst). At 0.9 mm the detailed route still ended at 21,705 violations around the channel (run 11),
+where the stacked output slices carry every grant and every slot's data up and down the spine. At 1.2 mm global route
+leaves 72 to 131 tracks over, none short of tracks, and the detailed route ends clean (runs 13 and 14). We took
+1.2 mm. The channel is the row multiple just under 40 um, ten rows of 3.78 um.
 
-.. list-table:: Top outline, estimate and measured
+.. list-table:: Outlines, estimate and measured
    :header-rows: 1
 
    * - item
      - estimate
      - measured
      - run
+   * - partition die
+     - near 1.2 x 1.45 mm
+     - 1,091.52 x 1,319.22 um
+     - partition floorplan at 62% utilization (splat_bank_budgets)
+   * - partition core
+     -
+     - 1,071.36 x 1,296.54 um
+     - same
    * - spine width
      - 0.45 mm
-     - 0.9 mm
-     - spine 900 and runs 0 to 10 (runs/shimla_ref_layout.rst)
+     - 1.2 mm
+     - run 14 (runs/shimla_ref_layout.rst)
    * - channel
      - 40 um
      - 37.8 um
      - top floorplan stage
-   * - die
+   * - top die
      - 2.89 x 2.94 mm
-     - 3,103 x 2,691 um, 15% wider than tall
-     - run 10
+     - 3,403.20 x 2,691.36 um, 26% wider than tall
+     - run 14
+   * - top core
+     -
+     - 3,383.04 x 2,676.24 um
+     - run 14
    * - top cells
      - 32,000
-     - 53,734 synthesized, 1,122,843 um2 placed
-     - runs/sizing.rst and run 10
+     - 53,057 synthesized, 1,129,551 um2 placed in run 13
+     - runs/sizing.rst and run 13
 
 Floorplan and clocking
 ----------------------
@@ -804,6 +818,11 @@ The case files are in ``$readmemh`` format, each with one comment line at the to
 Status
 ------
 
-RTL freeze has not been declared. The top does not route yet (runs/shimla_ref_layout.rst), and its grant loop is
-still being shortened, since it misses by 0.518 ns after repair at global route in run 10. The partition signs off
-(splat_bank_signoff_1), and the top has had no whole sign-off run.
+RTL freeze is declared at commit 7e2f974, the last change to rtl/. From there on, the RTL changes only for a fault
+that a test or a sign-off check shows, and the landing check runs coverage with the mutants. At freeze, coverage is
+99.9% of lines and 99.1% of branches at the top and 99.7% and 98.1% in the partition (build/signoff/top_full4 and
+part_full3).
+
+The partition signs off with its derived port budgets (runs/splat_bank_budgets.rst). The top routes clean at a
+1.2 mm spine, and its whole sign-off fails only on setup slack, -0.829 ns on the crossbar's paths, with the mutant
+score open (runs/shimla_ref_signoff_1.rst). Both stand in signoff/pending.
