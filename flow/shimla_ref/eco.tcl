@@ -7,6 +7,14 @@ set_thread_count 6
 # layout, routes in detail again and reads the slack on the new extraction. Rounds stop once setup is met.
 set spef $::env(RESULTS_DIR)/8_eco.spef
 extract_for_timing $spef
+
+# PORT BUDGETS ON THE EXTRACTED WIRES
+# The budgets take the register nearest the mean clock arrival as they are read, so they are read again over the
+# extraction, which is read again after them for the loads that they set.
+read_sdc $::env(SDC_FILE)
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] [corner_spef $spef [$corner name]]
+}
 report_stage 8_eco_before
 for {set round 1} {$round <= 3} {incr round} {
   if {[sta::worst_slack -max] >= 0} break

@@ -11,5 +11,9 @@ write_db $::env(OUTPUT)
 
 # PARASITICS
 extract_for_timing $final/shimla_ref.spef
+read_sdc $::env(SDC_FILE)
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] [corner_spef $final/shimla_ref.spef [$corner name]]
+}
 report_stage 9_final
 source flow/shimla_ref/report_paths.tcl

@@ -42,6 +42,12 @@ check_placement -verbose
 set reports $::env(REPORTS_DIR)
 global_route -allow_congestion -verbose -congestion_report_file $reports/7_grt_congestion.rpt
 estimate_parasitics -global_routing
+
+# PORT BUDGETS ON THE GLOBAL ROUTE
+# The budgets were read before any wire existed in this session, and they take the register nearest the mean clock
+# arrival, so they are read again and the wires estimated again for the loads that they set.
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
 report_stage 7_grt_before_repair
 source flow/shimla_ref/report_paths.tcl
 

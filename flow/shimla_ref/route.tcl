@@ -10,6 +10,12 @@ check_placement -verbose
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
   -output_drc $::env(REPORTS_DIR)/8_route_drc.rpt -verbose 1
+
+# PORT BUDGETS ON WIRES
+# The budgets take the register nearest the mean clock arrival as they are read, so they are read again over
+# estimated wires before the repair on the router's own extraction.
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 run_hook route
 
 # ANTENNAS
