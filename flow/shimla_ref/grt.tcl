@@ -9,11 +9,26 @@ set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
+# PIN ACCESS
+# Metal4 pins on neighbouring tracks of the south edge took their wires down to Metal3 inside the pins and left
+# Metal3 spacing errors there. A Metal3 blockage over the pins' strip sends their wires up first.
+set block [ord::get_db_block]
+set south_edge [lmap bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  expr {[$box yMin] == [[$block getDieArea] yMin] ? $box : [continue]}
+}]
+set pin_strip_x0 [tcl::mathfunc::min {*}[lmap box $south_edge {$box xMin}]]
+set pin_strip_x1 [tcl::mathfunc::max {*}[lmap box $south_edge {$box xMax}]]
+set pin_strip_y1 [expr {[[$block getDieArea] yMin] + [ord::microns_to_dbu 1.2]}]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal3] \
+  [expr {$pin_strip_x0 - [ord::microns_to_dbu 2]}] [[$block getDieArea] yMin] \
+  [expr {$pin_strip_x1 + [ord::microns_to_dbu 2]}] $pin_strip_y1
+puts "pin access: Metal3 blockage over [llength $south_edge] south pins"
+
 # PARTITION INPUT DIODES
 # The partition's abstract carries no gate area on its pins, so the router's antenna repair never sees the gates
 # that a long top wire reaches inside it. Each input of each partition gets a diode beside its pin, but for the
 # leaves of the scan enable tree, which are short and already carry eight loads.
-set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach inst [$block getInsts] {

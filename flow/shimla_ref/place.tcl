@@ -58,6 +58,25 @@ run_hook place
 source flow/common/fanout_tree.tcl
 build_fanout_trees reset RESET_B 200
 build_fanout_trees scan_enable SCE 200
+
+# The scan enable tree hangs on the port itself, so a buffer at the pin drives its top buffers across the die.
+# Without it the port's wire reached gates alone over 1.9 mm and broke the antenna rule on TopMetal1.
+set scan_port [$block findBTerm scan_en]
+set scan_root [$scan_port getNet]
+set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_enable_port_buffer]
+set scan_tree [odb::dbNet_create $block scan_enable_port]
+$scan_root setDoNotTouch 0
+foreach iterm [$scan_root getITerms] {
+  $iterm disconnect
+  $iterm connect $scan_tree
+}
+[$scan_buffer findITerm A] connect $scan_root
+[$scan_buffer findITerm X] connect $scan_tree
+$scan_root setDoNotTouch 1
+$scan_tree setDoNotTouch 1
+set scan_pin [$scan_port getBBox]
+$scan_buffer setLocation [$scan_pin xMin] [expr {[$scan_pin yMax] + 10000}]
+$scan_buffer setPlacementStatus PLACED
 global_connect
 
 # REPAIR
