@@ -19,22 +19,28 @@ if {[llength $partitions] != 4} {
   lappend failures "[llength $partitions] partition instances, not 4"
 }
 
-# CONSTRAINTS
-# The top's functional constraints. Scan enable and test mode are held at 0 by case analysis.
-set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
-read_sdc $::env(SDC_FILE)
-
 # PARASITICS
-# The constraints come first, because a load set after the parasitics is timed wrongly.
 # Both levels' wires take the corner's capacitance scale, as in sign-off.
 source flow/common/report.tcl
 set ::env(WIRE_CORNERS) 1
 set top_spef [corner_spef $::env(TOP_SPEF) $corner $reports]
 set partition_spef [corner_spef $::env(PARTITION_SPEF) $corner $reports]
-read_spef $top_spef
-foreach partition $partitions {
-  read_spef -path $partition $partition_spef
+proc read_parasitics {} {
+  global top_spef partition_spef partitions
+  read_spef $top_spef
+  foreach partition $partitions {
+    read_spef -path $partition $partition_spef
+  }
 }
+read_parasitics
+
+# CONSTRAINTS
+# The top's functional constraints. Scan enable and test mode are held at 0 by case analysis. The port budgets
+# take the register nearest the mean clock arrival as they are read, so the wires must be there already, and the
+# parasitics are read again after the constraints, because a load set after them is timed wrongly.
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc $::env(SDC_FILE)
+read_parasitics
 puts "wire capacitance scale at $corner: [wire_scale $corner]"
 puts "top parasitics: $::env(TOP_SOURCE)"
 puts "partition parasitics: $::env(PARTITION_SPEF)"
