@@ -171,6 +171,15 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 310
      - 0 (0)
      - 1,294,470 um2 top cells, 3403 x 2691 um die
+   * - shimla_ref run 27
+     - shimla_ref
+     - routed, routed repair, final GDS, whole sign-off, mutants open, record written anew
+     - +0.063 (sign-off)
+     - 0
+     - +0.068
+     - 171
+     - 0 (0)
+     - 1,371,434 um2 top cells, 3403 x 2691 um die
 
-The top's runs 0 to 19 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
+The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.

@@ -549,3 +549,100 @@ router ends its rounds once no edge is short of real tracks, and the edges left 
 all still had tracks free.
 More rounds cannot clear this figure; only less demand around the crossbar can. The run was stopped at detailed
 routing and the change was not kept.
+
+Round six: a common clock trunk
+-------------------------------
+
+The raster front end and the comparator are balanced to 5.1 ns, and our tree reached 2.7 ns at its latest sink, so
+the stream ports were timed against a clock 2.4 ns earlier than the neighbours' (design review S1). Run 24 put 20
+sg13g2_buf_8 between ``clk`` and the root buffer, placed along the line from the pin to the root, after clock tree
+synthesis. Each stage takes about 0.10 ns at the slow corner and 0.045 ns at the fast one.
+
+.. code-block:: text
+
+   clk (in)                    0.018
+   clock_trunk_0/X ...         0.130
+   clock_trunk_19/X            2.052
+   clkbuf_0_clk/X              2.178
+   clock reconvergence pessimism   0.245   (on a ref_data path, flat timing)
+
+The trunk is common to launch and capture of every register path, and the reconvergence credit returns its
+derates, so the crossbar's paths were unchanged. The ports lose about 0.2 ns, because their budgets hang on a
+reference register and take no such credit: in sign-off's timing of run 24 (top_t9) the dot input read +0.283 ns
+against +0.492 ns in top_full8, and ``ref_data`` +0.131 against +0.277. The registers' mean arrival rose from 2.349
+to 4.188 ns at the slow corner, with the clocks check passing 16 of 16 items.
+
+Run 24 showed four faults, each fixed before run 27.
+
+* The chain's cells and nets had the same names, which a netlist cannot hold. Sign-off's netlist checks stopped
+  and its extraction left the 17 trunk nets unannotated. The cells are now ``clock_trunk_buffer_N``.
+* The port budgets take the register nearest the mean clock arrival as the constraints are read, and every stage
+  read them before it had any wire. After the tree that register was chosen from wireless arrivals. The clock
+  tree, global route, route, routed repair and final stages now read the constraints again over their wires, and
+  the flat check reads them after both levels' parasitics (-0.150 ns became -0.132 ns there on run 24's layout).
+* Three Metal3 spacing errors stayed on the south edge, at (1122.4, 0.3) and (2280.6, 0.3) um, between scan pins on
+  neighbouring Metal4 tracks whose wires dropped to Metal3 inside the pins. Run 19 had routed the same pins clean.
+* The scan enable tree hangs on the ``scan_en`` port, and the tree builder had taken the port buffer away, so the
+  port's own wire ran 1.9 mm to the tree's two top buffers. Its TopMetal1 part read an antenna ratio of 1,334 against
+  200, and the router's repair could not mend it.
+
+Run 25 placed the pins two tracks apart in the floorplan. That changed the global placement: the grant loop read
+-0.452 ns placed against +0.024 ns, outside the 5% of the period, so the run was stopped in detailed routing and the
+change dropped. Run 26 kept the pins, and after each detailed route it took the nets of the remaining violation
+markers up whole and routed them again. The router put scan_in[7] and scan_out[5] back exactly as before, with the
+same error, so that step was dropped as well.
+
+Run 27 keeps Metal3 out of a 1.2 um strip over the south pins, so that those wires leave the pins on Metal4, and
+puts a buf_16 beside the ``scan_en`` pin to drive the tree. The detailed route reached no violation at its first
+iteration and took 133 s against 1,484 s in run 24, which had spent its rounds on the three errors.
+
+.. list-table:: Round six
+   :header-rows: 1
+
+   * - run
+     - placed WNS (ns)
+     - clock tree WNS (ns)
+     - global route WNS after repair (ns)
+     - routed WNS, after repair (ns)
+     - hold (ns)
+     - overflow (tracks on edges)
+     - router violations
+   * - 24, trunk
+     - +0.024
+     - -0.266
+     - +0.209
+     - -0.311, +0.007
+     - +0.072
+     - 362 on 308
+     - 3, antenna 1
+   * - 25, and pins two tracks apart
+     - -0.452
+     - -0.646
+     - +0.060
+     - stopped
+     - 
+     - 312 on 273
+     - 
+   * - 26, pins as before, budgets over wires, rerouting
+     - +0.024
+     - -0.289
+     - +0.245
+     - stopped
+     - 
+     - 407 on 350
+     - 1, antenna 1
+   * - 27, Metal3 pin strip, scan enable buffer
+     - +0.229
+     - -0.217
+     - +0.246
+     - -0.255, +0.054
+     - +0.068
+     - 171 on 139
+     - 0, antenna 0
+
+Run 27's global placement is run 20's, since the new buffer comes after it. The placed figure still rose from
++0.024 to +0.229 ns on the grant loop, because the timing repair after the buffer took another course: the worst
+placed path of runs 19 to 26 was a grant loop path too (slot 19's age class to slot 29's).
+Flat timing of run 27 on both
+levels' extraction gives +0.054 ns setup at the slow corner and +0.068 ns hold at the fast one. The latest of
+18,140 clock pins arrives at 4.701 ns slow and 1.993 ns fast, with skews of 0.580 and 0.247 ns (make flat).
