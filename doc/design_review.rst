@@ -26,8 +26,9 @@ that covers the finding, with its figure and the run's name, or says "open" and 
      - Cycle model at zero, typical and extreme misdirection with retire clears. Testbench workload run and a second
        run at zero misdirection, each at least 1,250 dots a kilocycle
      - Passes. The cycle model gives 1.56 to 1.60 dots a cycle in the steady state and at least 1.536 over the worst
-       line at zero, typical and extreme misdirection (runs/throughput.rst). The ``workload`` run gives 1,616 dots a
-       kilocycle and ``zero_misdirection`` 1,562, both passing in the partition's sign-off (splat_bank_signoff_1). Note
+       line at zero, typical and extreme misdirection (runs/throughput.rst). The ``workload`` run gives 1,622 dots a
+       kilocycle and ``zero_misdirection`` 1,562, both passing in the top's whole sign-off top_full8
+       (runs/shimla_ref_signoff_5.txt). Note
        that our model does not reproduce the failing case, since plain round-robin gives 1.55 to 1.76 over the worst
        line
    * - R2
@@ -60,8 +61,8 @@ that covers the finding, with its figure and the run's name, or says "open" and 
      - Passes. ``reset_apb`` reads in the first ``pclk`` cycle after ``presetn`` rises and starts transfers with
        ``apb_penable`` high at ``apb_psel``, and ``reset_core`` and ``reset_both`` write and read right after their
        resets (splat_bank_signoff_1). The later sweep of ``rst_n`` across a STATUS read found a read answered 0 without
-       ``apb_pslverr``. The APB fix that followed cleared the pending rows, but no run record holds the bench run after
-       it
+       ``apb_pslverr``. The APB fix that followed cleared the pending rows, and the whole bench passes after it in
+       the sign-offs part_full7 and top_full8 (runs/splat_bank_signoff_4.txt, runs/shimla_ref_signoff_5.txt)
    * - R5
      - A new page starts while the old page's last rows retire, and its line 0 writes into a row still held
      - high
@@ -78,26 +79,26 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        width set at global route, cross-spine paths budgeted for 1.5 mm
      - Top placement and global route with the congestion map, the channel-width check, placed timing of the grant
        loop and the centre-to-bank path
-     - Partly closed. The partition pins are spread over the whole edge and the channel check passes with no plain
-       strip. At a 0.9 mm spine the detailed route ended at 21,705 violations around the channel (run 11), so the
-       spine is 1.2 mm: global route leaves 181 tracks over with no edge short, and the detailed route ends clean (run
-       14 onward, runs/shimla_ref_layout.rst). After the routed repair the slot to centre and grant loop paths miss by
-       0.829 ns in sign-off (0.850 ns in the flow, which now uses sign-off's wire corners and the kit's cut
-       resistances), and the centre to bank path has about 1.9 ns of slack (runs/shimla_ref_signoff_1.rst). The
-       grant loop and the stacked output selects are the open cause
+     - Passes. The partition pins are spread over the whole edge and the channel check passes with no plain strip.
+       At a 0.9 mm spine the detailed route ended at 21,705 violations around the channel (run 11), so the spine is
+       1.2 mm. With the grant register at the centre (T1, T2) the slot to centre and grant loop paths meet setup in
+       the whole sign-off, +0.063 ns at worst (top_full9, run 27), and the centre to bank path has about 2.3 ns of
+       slack. Global route leaves 171 tracks over on edges that all have free tracks, and the detailed route is clean
+       (runs/shimla_ref_layout.rst, round six)
    * - R7
      - Partition latency is partly wire, the top's padding is gates, and they scale differently, so hold from the
        output registers to the bank port registers fails at the fast corner on about 670 inputs
      - high
      - Padding in the common trunk, balance checked at both corners, minimum delays in the partition port budgets
      - Flat timing with extracted parasitics at both corners, insertion delay and skew at both corners
-     - Partly closed. Flat timing on both levels' extracted parasitics (make flat at the landing commit) gives hold slack of
-       0.307 ns from the output registers to the bank port registers at the fast corner (0.943 ns at the slow one), and
-       0.046 ns worst hold over both levels, so the 670 hold misses of the case do not occur. Insertion delay is
-       2.736 ns slow and 1.161 ns fast, with skew 0.545 and 0.231 ns over every flop and SRAM clock pin of both levels. The minimum delays of the
-       partition port budgets are derived from the top's placements (runs/splat_bank_budgets.rst). Open: the top's
-       tree still takes its extra delay in the top flops' own subtree, not in a common trunk, and flat setup misses by
-       0.145 ns on a partition request to slot path
+     - Partly closed. Flat timing on both levels' extracted parasitics (make flat on run 27) gives hold slack of
+       0.361 ns from the output registers to the bank port registers at the fast corner (1.049 ns at the slow one),
+       and 0.068 ns worst hold over both levels, so the 670 hold misses of the case do not occur. Flat setup passes
+       with 0.054 ns. Insertion delay is 4.701 ns slow and 1.993 ns fast, with skew 0.580 and 0.247 ns over every flop
+       and SRAM clock pin of both levels. The minimum delays of the partition port budgets are derived from the top's
+       placements (runs/splat_bank_budgets.rst, not derived again since the trunk). Open: the delay that balances the
+       top's flops to the partitions still sits in the top flops' own subtree. The common trunk that run 27 added lies
+       ahead of every branch and delays both sides alike
    * - R8
      - An early clock on the macros spends half the 0.7 ns skew limit while the read path has 0.3 ns of slack without
        it, and the macro hold figures were too low
@@ -107,8 +108,8 @@ that covers the finding, with its figure and the run's name, or says "open" and 
      - Partly covered. The partition's sign-off passes setup at 0.020 ns slow and hold at 0.040 ns fast with extracted
        parasitics, macro paths included (runs/splat_bank_budgets.rst, SIGNOFF PASS). Its SRAM clock pins still arrive
        ahead of the registers' mean, which the plan does not intend: the flat clock check's earliest pin is an SRAM
-       clock pin, and the skew over both levels is 0.545 ns slow and 0.231 ns fast, within the 0.7 ns limit (make flat
-       at the landing commit)
+       clock pin, and the skew over both levels is 0.580 ns slow and 0.247 ns fast, within the 0.7 ns limit (make flat
+       on run 27)
    * - R9
      - An update two cycles behind another to the same word reads at the edge of the older write, where the macro's
        read data is undefined
@@ -124,10 +125,12 @@ that covers the finding, with its figure and the run's name, or says "open" and 
      - Stream ports timed against external clocks at the neighbours' 5.1 ns latency (and its fast-corner equivalent
        for hold), our tree aimed close to 5.1 ns, the check repeated in flat timing
      - Constraints of both streams, flat timing with the measured trees
-     - Open. The constraints count both streams' budgets from the mean clock arrival at our registers, which is the
-       locked rule, so the fix is not in them. Flat timing on the routed top puts the latest arrival at 2.736 ns at the
-       slow corner (make flat at the landing commit), about 2.4 ns short of the neighbours' 5.1 ns, so the case's hidden loss
-       would be larger than the 1.1 ns worked above
+     - Partly closed. The constraints count both streams' budgets from the mean clock arrival at our registers,
+       which is the locked rule, so the fix is in the tree. Twenty buffers between ``clk`` and the tree's root add
+       about 2.0 ns ahead of every branch (run 27). The latest sink arrives at 4.701 ns slow (make flat), and the
+       registers' mean at 4.266 ns in sign-off (top_full9), so the hidden loss on the dot input is about 0.83 ns, against 2.75 ns
+       before. Open: no check times the outputs' hold against a 5.1 ns capture clock, and the remaining gap stays,
+       because a longer trunk would take the latest sink past 5.1 ns
    * - S2
      - The page ended by an APB command after the dots, so lanes could not drop rows beyond the last row, and those
        rows leaked into the next page. A beat sent before the command took effect became a line of the old page
@@ -147,8 +150,8 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        ``presetn`` completes wholly or has no effect
      - Testbench run asserting ``presetn`` in each ``clk`` cycle of a write, checking that the target holds the old or
        the new value. The clock-domain crossing check of the synchronizer
-     - Partly covered. ``reset_apb`` passes as in R3 (splat_bank_signoff_1). The synchronizer sits at the top, whose
-       clock-domain crossing check has not run, so that part is open
+     - Passes. ``reset_apb`` passes as in R3, and the top's crossing check finds the ``presetn`` synchronizer and
+       passes all 13 items in the whole sign-off top_full8 (runs/shimla_ref_signoff_5.txt)
    * - T1
      - The slot's age class was formed by continuous assignments that call a function reading the age reference
        from the module. An event-driven simulator re-evaluates such an assignment only when its arguments change,

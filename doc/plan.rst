@@ -434,32 +434,39 @@ The insertion delay is at most 5.1 ns from the block's clock pin to every flop a
 with a skew of at most 0.7 ns.
 
 * Inside a partition at most 2.3 ns, from its clock pin to its flops and macros.
-* From ``clk`` to a partition clock pin at most 2.8 ns.
-* So every sink lies within 2.8 + 2.3 = 5.1 ns.
-* The top's own flops are balanced to the same 5.1 ns target within the 0.7 ns skew, with the padding in the common
-  trunk.
+* From ``clk`` to a partition clock pin at most 5.1 ns less the partition's own latency. The partition takes
+  1.55 ns at its latest pin, so the top may spend up to 3.55 ns.
+* The top's own flops are balanced to the partitions' sinks within the 0.7 ns skew.
+* A common trunk ahead of every branch brings the latest sink close to 5.1 ns, for the neighbours' sake (below).
 
 A partition's internal latency holds more wire than the top's padding does, and wire and gates scale differently
 between corners (about 0.65 against 0.44 from slow to fast), so the balance is checked at both corners in flat timing.
 
 As built, the top's flops take their extra delay in nine further levels of their own subtree, and the partition
-clock pins branch off two buffers below the root, so the padding is not in a common trunk (runs/shimla_ref_layout.rst,
-run 7).
+clock pins branch off two buffers below the root, so the delay that balances them is not in a common trunk
+(runs/shimla_ref_layout.rst, run 7).
 
 The raster front end and the comparator are balanced to 5.1 ns as well. The second review asked that the stream
 ports be timed against external clocks that arrive 5.1 ns after the clock pin, with our tree aimed close to that
 figure (design review, S1). If our tree arrived at 4.0 ns, a dot input that the front end launches at 5.1 ns would
 reach our pin at 8.0 ns and be captured at 4.0 + 6.451 = 10.45 ns, leaving 2.45 ns where a check from our own arrival
-counts 3.55 ns. The constraints do not do this. They count both streams' budgets from the mean clock arrival at our
-registers, which is the locked rule, and the tree is not aimed at 5.1 ns. S1 stays open.
+counts 3.55 ns. The constraints still count both streams' budgets from the mean clock arrival at our registers,
+which is the locked rule, so we aim the tree instead.
+
+A chain of 20 sg13g2_buf_8 between ``clk`` and the tree's root (``clock_trunk_buffer_0`` to ``_19``) adds about 2.0 ns
+at the slow corner and 0.9 ns at the fast one to every sink. It is common to launch and capture of every register
+path, so its derates return as reconvergence pessimism and those paths keep their slack. Port paths take no such
+credit, because their budgets hang on a reference register, and pay about 0.2 ns. With the chain the latest sink
+arrives at 4.701 ns (flat) and the registers' mean at 4.266 ns (sign-off, top_full9) at the slow corner, so the
+streams are timed from a clock about 0.83 ns earlier than the neighbours', against 2.75 ns before. A longer chain would reach the 5.1 ns limit at
+the latest sink first.
 
 Measured clock figures
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition figures come from its whole sign-off after the pin spread, with extracted parasitics and the 5%
-derates. The flat figures come from the flat clock check on run 10's global-route database (build/flat/session),
-with the partition's extracted parasitics and the top's wires estimated from global route. They are an estimate, not
-a sign-off figure. That check counts 16,801 clock pins, 44 of them SRAM clock pins.
+derates. The flat figures come from the flat clock check (make flat) on run 27's final layout, with both levels'
+extracted parasitics and the late derate. That check counts 18,140 clock pins, 44 of them SRAM clock pins.
 
 .. list-table:: Clock latency and skew
    :header-rows: 1
@@ -484,27 +491,25 @@ a sign-off figure. That check counts 16,801 clock pins, 44 of them SRAM clock pi
      - 0.19
      - 
      - splat_bank_signoff_1
-   * - flat insertion delay, latest pin (estimate)
-     - 2.375
-     - 1.005
+   * - flat insertion delay, latest pin
+     - 4.701
+     - 1.993
      - 5.1
-     - flat clock check on run 10
-   * - flat earliest pin, an SRAM clock pin (estimate)
-     - 1.936
-     - 0.824
+     - flat clock check on run 27
+   * - flat earliest pin, an SRAM clock pin
+     - 4.121
+     - 1.745
      - 
-     - flat clock check on run 10
-   * - flat skew (estimate)
-     - 0.439
-     - 0.181
+     - flat clock check on run 27
+   * - flat skew
+     - 0.580
+     - 0.247
      - 0.7
-     - flat clock check on run 10
+     - flat clock check on run 27
 
 The SRAM clock pins arrive about 0.2 ns ahead of the partition registers' mean, which the plan does not intend, and
-the earliest pin of the flat check is an SRAM clock pin at both corners. The flat check passes at both corners. The
-flat timing of the same session fails setup at the slow corner by 0.993 ns and passes at the fast one, with hold
-slack of 0.049 ns at the fast corner, on the same estimate. Flat timing with extracted parasitics of the top has not
-run, because the top does not route.
+the earliest pin of the flat check is an SRAM clock pin at both corners. The flat check passes at both corners, and
+flat timing of the same session passes with +0.054 ns setup at the slow corner and +0.068 ns hold at the fast one.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -836,3 +841,8 @@ signoff/pending (runs/shimla_ref_signoff_1.rst). Flat timing across both levels 
 After the freeze the bench gained one check, at 015338e: row 1 of the ``sparse_extreme`` page keeps its 23-cycle
 latency while line 10 follows at once with every nozzle firing. The whole sign-offs on it (part_full7, top_full8)
 gave the same figures and the same six surviving mutants at the top.
+
+The top's flow then gained the common clock trunk, port budgets read over each stage's wires, a Metal3 blockage over
+the south pins and a buffer at the ``scan_en`` pin (runs/shimla_ref_layout.rst, round six). The RTL is unchanged.
+The whole sign-off on run 27 (top_full9) passes every check but the mutants, with the same six survivors, and the
+figures record, which held run 20's area, power and wire length until it was written anew from that run.
