@@ -201,6 +201,48 @@ if {[llength $clock_failures]} {
   puts "FLAT CLOCK PASS $corner"
 }
 
-if {$timing_failures || [llength $clock_failures]} {
+# NEIGHBOUR CLOCKS
+# The raster front end and the comparator are balanced to 5.1 ns of insertion delay at the slow corner, while the
+# constraints count the stream budgets from our own mean arrival. Here the stream ports are timed once more from a
+# clock of our period that reaches the neighbours 5.1 ns after clk. Only setup at the slow corner is judged, because
+# the specification gives the neighbours no fast-corner figure.
+set neighbour_failures {}
+if {$corner eq "slow"} {
+  set period [get_property [get_clocks core_clk] period]
+  create_clock -name neighbour_clk -period $period
+  set_clock_latency -source 5.1 [get_clocks neighbour_clk]
+  set_clock_uncertainty -setup 0.2 [get_clocks neighbour_clk]
+  set stream_inputs [get_ports {dot_valid dot_data* ref_ready}]
+  set stream_outputs [get_ports {dot_ready ref_valid ref_data*}]
+  set_input_delay -clock neighbour_clk -max 2.9 [get_ports {dot_valid dot_data*}]
+  set_input_delay -clock neighbour_clk -max 3.2 [get_ports ref_ready]
+  set_output_delay -clock neighbour_clk -max 2.9 [get_ports dot_ready]
+  set_output_delay -clock neighbour_clk -max 3.2 [get_ports {ref_valid ref_data*}]
+  foreach {direction from_to} [list inputs [list -from $stream_inputs] outputs [list -to $stream_outputs]] {
+    report_checks -path_delay max {*}$from_to -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 3 > $reports/neighbour_${direction}_$corner.txt
+    set path [lindex [find_timing_paths -path_delay max {*}$from_to -sort_by_slack] 0]
+    if {$path eq ""} {
+      lappend neighbour_failures "no timed path of the stream $direction"
+      continue
+    }
+    set slack [get_property $path slack]
+    puts [format "FIGURE flat_neighbour_%s_setup_ns_slow %.3f" $direction $slack]
+    puts [format "neighbour %-7s slack %7.3f ns, %s to %s" $direction $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {$slack < 0} {
+      lappend neighbour_failures [format "stream %s setup %.3f ns against a 5.1 ns neighbour clock" $direction $slack]
+    }
+  }
+  if {[llength $neighbour_failures]} {
+    puts "FLAT NEIGHBOUR FAIL $corner: [join $neighbour_failures {; }]"
+  } else {
+    puts "FLAT NEIGHBOUR PASS $corner"
+  }
+} else {
+  puts "FLAT NEIGHBOUR N/A $corner: no fast-corner latency is given for the neighbours"
+}
+
+if {$timing_failures || [llength $clock_failures] || [llength $neighbour_failures]} {
   exit 1
 }
