@@ -51,9 +51,9 @@ flat_verdict = failed=0 ; for corner in slow fast; do \
     grep -q '^FLAT $(2) PASS' $(1)/$$corner.log || failed=1 ; \
   done ; [ $$failed -eq 0 ]
 
-.PHONY: flat flat-top flat-session flat-timing flat-clock flat-tm2 flat-faults
+.PHONY: flat flat-top flat-session flat-timing flat-clock flat-neighbour flat-tm2 flat-faults
 
-flat: flat-timing flat-clock flat-tm2
+flat: flat-timing flat-clock flat-neighbour flat-tm2
 
 flat-top:
 	@$(call flat_top,$(FLAT_DIR)/session)
@@ -70,6 +70,13 @@ flat-clock: flat-session
 	@$(call flat_source,$(FLAT_DIR)/session)
 	@$(call flat_verdict,$(FLAT_DIR)/session,CLOCK,insertion|skew|clock pins|latest|earliest) && echo "FLAT CLOCK PASS" || \
 	  { echo "FLAT CLOCK FAIL"; exit 1; }
+
+# The stream ports against a neighbour clock 5.1 ns after clk, judged at the slow corner alone.
+flat-neighbour: flat-session
+	@$(call flat_source,$(FLAT_DIR)/session)
+	@grep -hE '^(FIGURE flat_neighbour|neighbour |FLAT NEIGHBOUR)' $(FLAT_DIR)/session/slow.log $(FLAT_DIR)/session/fast.log
+	@grep -q '^FLAT NEIGHBOUR PASS slow' $(FLAT_DIR)/session/slow.log && echo "FLAT NEIGHBOUR PASS" || \
+	  { echo "FLAT NEIGHBOUR FAIL"; exit 1; }
 
 # TM2.bR on the final GDS. Until the top has one, the TopMetal2 of its newest stage DEF is judged, as an estimate.
 flat-tm2:
@@ -111,6 +118,7 @@ flat-faults: flat-top
 	@if cmp -s $(FLAT_SDC) $(FLAT_FAULTS)/period/shimla_ref.sdc; then echo "FAULT NOT PLANTED"; exit 1; fi
 	@$(call flat_session,$(FLAT_FAULTS)/period,$(FLAT_PARTITION_NETLIST),$(FLAT_PARTITION_SPEF),$(FLAT_FAULTS)/period/shimla_ref.sdc)
 	@$(call flat_expect,$(FLAT_FAULTS)/period,TIMING,setup slack -)
+	@$(call flat_expect,$(FLAT_FAULTS)/period,NEIGHBOUR,FLAT NEIGHBOUR FAIL slow)
 	@echo "fault: one bank macro's clock net ten thousand times as resistive"
 	@$(call flat_copy,$(FLAT_FAULTS)/clock)
 	@python3 flow/flat/spef_fault.py resist $(FLAT_PARTITION_SPEF) $(FLAT_FAULTS)/clock/splat_bank.spef 'g_port\W+3\W+\S*u_macro:B_CLK'
