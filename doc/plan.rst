@@ -453,13 +453,15 @@ reach our pin at 8.0 ns and be captured at 4.0 + 6.451 = 10.45 ns, leaving 2.45 
 counts 3.55 ns. The constraints still count both streams' budgets from the mean clock arrival at our registers,
 which is the locked rule, so we aim the tree instead.
 
-A chain of 20 sg13g2_buf_8 between ``clk`` and the tree's root (``clock_trunk_buffer_0`` to ``_19``) adds about 2.0 ns
-at the slow corner and 0.9 ns at the fast one to every sink. It is common to launch and capture of every register
+A chain of 20 sg13g2_buf_8 between ``clk`` and the tree's root (``clock_trunk_buffer_0`` to ``_19``) adds about 2.0
+ns at the slow corner and 0.9 ns at the fast one to every sink. It is common to launch and capture of every register
 path, so its derates return as reconvergence pessimism and those paths keep their slack. Port paths take no such
 credit, because their budgets hang on a reference register, and pay about 0.2 ns. With the chain the latest sink
 arrives at 4.701 ns (flat) and the registers' mean at 4.266 ns (sign-off, top_full9) at the slow corner, so the
-streams are timed from a clock about 0.83 ns earlier than the neighbours', against 2.75 ns before. A longer chain would reach the 5.1 ns limit at
-the latest sink first.
+streams are timed from a clock about 0.83 ns earlier than the neighbours', against 2.75 ns before. A longer chain
+would reach the 5.1 ns limit at the latest sink first. The flat check times both streams once more from a neighbour
+clock 5.1 ns after ``clk`` at the slow corner. On run 27 the outputs meet with 1.280 ns, and the inputs miss by
+0.373 ns on ``ref_ready``, which drives the output FIFO's 16 clock gates from the east edge.
 
 Measured clock figures
 ~~~~~~~~~~~~~~~~~~~~~~
