@@ -847,4 +847,5 @@ gave the same figures and the same six surviving mutants at the top.
 The top's flow then gained the common clock trunk, port budgets read over each stage's wires, a Metal3 blockage over
 the south pins and a buffer at the ``scan_en`` pin (runs/shimla_ref_layout.rst, round six). The RTL is unchanged.
 The whole sign-off on run 27 (top_full9) passes every check but the mutants, with the same six survivors, and the
-figures record, which held run 20's area, power and wire length until it was written anew from that run.
+figures record, which held run 20's area, power and wire length until it was written anew from that run. A second
+whole sign-off (top_full10) then gave the same figures and SIGNOFF OPEN on the mutants alone.

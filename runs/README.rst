@@ -173,7 +173,7 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 1,294,470 um2 top cells, 3403 x 2691 um die
    * - shimla_ref run 27
      - shimla_ref
-     - routed, routed repair, final GDS, whole sign-off, mutants open, record written anew
+     - routed, routed repair, final GDS, whole sign-off OPEN on mutants (top_full10)
      - +0.063 (sign-off)
      - 0
      - +0.068
