@@ -219,7 +219,7 @@ if {$corner eq "slow"} {
   set_output_delay -clock neighbour_clk -max 2.9 [get_ports dot_ready]
   set_output_delay -clock neighbour_clk -max 3.2 [get_ports {ref_valid ref_data*}]
   foreach {direction from_to} [list inputs [list -from $stream_inputs] outputs [list -to $stream_outputs]] {
-    report_checks -path_delay max {*}$from_to -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+    report_checks -path_delay max {*}$from_to -group_path_count 100 -endpoint_path_count 1 -format full_clock_expanded \
       -fields {fanout cap slew} -digits 3 > $reports/neighbour_${direction}_$corner.txt
     set path [lindex [find_timing_paths -path_delay max {*}$from_to -sort_by_slack] 0]
     if {$path eq ""} {
@@ -227,7 +227,10 @@ if {$corner eq "slow"} {
       continue
     }
     set slack [get_property $path slack]
+    set violating [find_timing_paths -path_delay max {*}$from_to -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max 0]
     puts [format "FIGURE flat_neighbour_%s_setup_ns_slow %.3f" $direction $slack]
+    puts [format "FIGURE flat_neighbour_%s_violating_endpoints_slow %d" $direction [llength $violating]]
     puts [format "neighbour %-7s slack %7.3f ns, %s to %s" $direction $slack \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     if {$slack < 0} {
