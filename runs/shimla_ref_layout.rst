@@ -646,3 +646,66 @@ placed path of runs 19 to 26 was a grant loop path too (slot 19's age class to s
 Flat timing of run 27 on both
 levels' extraction gives +0.054 ns setup at the slow corner and +0.068 ns hold at the fast one. The latest of
 18,140 clock pins arrives at 4.701 ns slow and 1.993 ns fast, with skews of 0.580 and 0.247 ns (make flat).
+
+Round seven: the stream inputs against the neighbours' clock
+------------------------------------------------------------
+
+``make flat-neighbour`` times the stream ports from a clock that reaches the raster front end and the comparator
+5.1 ns after ``clk``. On run 27, 50 endpoints miss, all behind ``ref_ready`` and all in the retire unit. The check
+now also counts them (``FIGURE flat_neighbour_inputs_violating_endpoints_slow 50``). The dot inputs meet.
+
+.. list-table:: Run 27, stream inputs from the 5.1 ns neighbour clock, slow corner
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst (ns)
+     - best (ns)
+   * - output FIFO clock gates (GATE)
+     - 15
+     - -0.373
+     - -0.115
+   * - FIFO head register (``out_data``)
+     - 25
+     - -0.201
+     - -0.000
+   * - FIFO fill and write pointer
+     - 7
+     - -0.226
+     - -0.106
+   * - outstanding-word count and read pointer
+     - 3
+     - -0.168
+     - -0.013
+
+``ref_ready`` enters at the east end of the channel and runs 1.7 mm west and 0.55 mm north to the retire fence above
+the crossbar, through three repeaters (0.44 ns). Nine cells of FIFO control follow (pop, head free, bypass, store
+write, word enable), 1.06 ns. The FIFO's clock gates take their clock 0.85 to 1.2 ns before their own words, since
+each word's 32 registers spread over about 600 um of the fence and each gate reaches them through three buffer
+levels::
+
+    ICG u_retire.u_fifo.g_word[5]  CLK 3.682 ns   GCLK 3.957 ns   (slow, top session on run 27)
+      clkbuf_0__002142_ (fanout 1) 3.962  clkbuf_2_0__f__002142_ (fanout 5) 4.176  five leaves 4.358 to 4.367
+      word registers 4.523 to 4.550 ns
+
+We tried to close the miss in the flow. In a scratch session on run 27's clock tree database, the stream inputs'
+maximum budgets were raised by the neighbours' lead over the constraints' reference register (5.1 ns less its
+4.622 ns arrival, 0.478 ns), and the stage's setup repair ran with its usual margin of 0.05 ns:
+
+.. list-table:: Neighbour budgets in the flow, clock tree stage of run 27, placement wires
+   :header-rows: 1
+
+   * - 
+     - ``ref_ready`` endpoints below 0
+     - worst (ns)
+   * - before repair
+     - 64 of 91
+     - -0.679, ``u_retire.outstanding[4]``
+   * - after repair
+     - 64 of 91
+     - -0.679
+
+The repair resized 28,000 cells and buffered the spine, found no state better than the one it started from and
+restored it. The miss comes from the distance and the depth of one cycle of logic from the pin, together with the
+gates' early clock, and sizing cannot take 0.4 ns out of it. It closes with a register stage on ``ref_ready`` near
+the east pins, which is an RTL change after the freeze, so the miss stays in ``signoff/pending``.
