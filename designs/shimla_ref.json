@@ -66,15 +66,9 @@
     "plusargs": [
       "+test=workload",
       "+test=zero_misdirection",
-      "+test=one_lane",
       "+test=sparse_extreme",
-      "+test=same_word",
-      "+test=ref_backpressure_pages",
       "+test=tables",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
-      "+test=model"
+      "+test=reset_both"
     ]
   },
   "spec": "doc/interface.rst",
