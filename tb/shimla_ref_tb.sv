@@ -1057,13 +1057,16 @@ module shimla_ref_tb;
     $display("FIGURE window_start_ns %0d", longint'(measure_start_time));
     $display("FIGURE window_end_ns %0d", longint'(measure_end_time));
 
+    // One lane alone on the typical tables. Its rate over the page falls below the bound when a line tag bit is
+    // lost in the weight stage, which the profile of the model vectors, with many zero weights, does not show.
+    one_lane_page();
+
     // Both tables at every address bit, the profile table once it holds the model vectors' entries, whose weights
     // differ from entry to entry more than the typical ones do
     read_model_vectors();
     load_profile(0, model_entries - 1);
     check_address_bits(256, model_entries);
     model_page();
-    one_lane_page();
     backpressure_pages();
     presetn_offsets();
     core_reset_part();
