@@ -165,3 +165,19 @@ ci:
 .PHONY: signoff
 signoff:
 	bash tests/signoff.sh
+
+# STRICT ANTENNA CHECK
+# The top's GDS against the kit's antenna deck with diode credit only from the layer that joins the diode
+# (flow/common/antenna_strict.py), since a partition's abstract shows the router no driver at its edge. It takes
+# about 100 minutes on one core. The planted fault is a gate whose driver joins on Metal2 only.
+ANTENNA_DIR := $(BUILD)/antenna
+
+.PHONY: antenna-strict antenna-strict-fault
+antenna-strict:
+	bash flow/common/antenna_strict.sh $(BUILD)/shimla_ref/final/shimla_ref.gds shimla_ref $(ANTENNA_DIR)/shimla_ref
+
+antenna-strict-fault:
+	@mkdir -p $(ANTENNA_DIR)/fault
+	@klayout -b -r flow/common/antenna_fault.py -rd out=$(ANTENNA_DIR)/fault/antenna_fault.gds
+	@bash flow/common/antenna_strict.sh $(ANTENNA_DIR)/fault/antenna_fault.gds antenna_fault $(ANTENNA_DIR)/fault; \
+	  status=$$?; if [ $$status -eq 1 ]; then echo "planted antenna fault caught"; else echo "PLANTED ANTENNA FAULT MISSED"; exit 1; fi

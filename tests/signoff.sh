@@ -40,6 +40,7 @@ step equivalence make equiv equiv-fault
 step scan-shift make scan-splat_bank scan-shimla_ref scan-fault
 step floorplan make check shimla_ref-channel
 step flat make -k flat flat-faults
+step antenna make antenna-strict antenna-strict-fault
 
 echo
 for name in "${failures[@]}"; do
