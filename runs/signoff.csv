@@ -1,7 +1,7 @@
 name,figure,value
 shimla_ref,bench_cycles,133074
 shimla_ref,bench_dots_per_kcycle,1622
-shimla_ref,bench_dots_per_kcycle_zero,1562
+shimla_ref,bench_dots_per_kcycle_zero,1569
 shimla_ref,bench_one_lane_beats_per_kcycle,491
 shimla_ref,bench_one_lane_peak_beats_per_kcycle,500
 shimla_ref,bench_window_end_ns,799085
@@ -14,14 +14,14 @@ shimla_ref,exceptions,22
 shimla_ref,hold_slack_ns,0.068348
 shimla_ref,max_delays_ns,6
 shimla_ref,period_ns,6.451
-shimla_ref,power_mw,89.9764
+shimla_ref,power_mw,223.63
 shimla_ref,setup_slack_ns,0.063382
 shimla_ref,synth_cells,57644
 shimla_ref,timed_endpoints,37992
 shimla_ref,wire_length_um,1.0518e+07
 splat_bank,bench_cycles,133074
 splat_bank,bench_dots_per_kcycle,1622
-splat_bank,bench_dots_per_kcycle_zero,1562
+splat_bank,bench_dots_per_kcycle_zero,1569
 splat_bank,bench_one_lane_beats_per_kcycle,491
 splat_bank,bench_one_lane_peak_beats_per_kcycle,500
 splat_bank,bench_window_end_ns,799085
@@ -34,7 +34,7 @@ splat_bank,exceptions,8
 splat_bank,hold_slack_ns,0.05847
 splat_bank,max_delays_ns,6
 splat_bank,period_ns,6.451
-splat_bank,power_mw,11.1087
+splat_bank,power_mw,38.419
 splat_bank,setup_slack_ns,0.014389
 splat_bank,synth_cells,10128
 splat_bank,timed_endpoints,12751

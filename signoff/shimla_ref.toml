@@ -162,3 +162,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer in scan shift, so the tester drives the reset directly"
+
+# POWER
+# Over the window that the workload run prints, the steady state of its full-coverage page
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

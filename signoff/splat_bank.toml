@@ -154,8 +154,11 @@ reason = "test_mode bypasses the reset synchronizer in scan shift, so the tester
 # POWER
 # The top feeds the grid only where its TopMetal2 straps cross the TopMetal1 straps, so the drop is judged from
 # those crossings (u_part0's phase) and not over the whole length of every strap. The points are written by
-# flow/splat_bank/feed_points.tcl from the final DEF; write them again after a change of either grid.
+# flow/splat_bank/feed_points.tcl from the final DEF; write them again after a change of either grid. Power is
+# taken over the window that the workload run prints, the steady state of its full-coverage page.
 [power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD = [
   ["TopMetal1", 34.08, 45.20], ["TopMetal1", 84.08, 45.20], ["TopMetal1", 134.08, 45.20], ["TopMetal1", 184.08, 45.20], ["TopMetal1", 234.08, 45.20], ["TopMetal1", 284.08, 45.20], ["TopMetal1", 334.08, 45.20], ["TopMetal1", 384.08, 45.20], ["TopMetal1", 434.08, 45.20], ["TopMetal1", 484.08, 45.20], ["TopMetal1", 534.08, 45.20], ["TopMetal1", 584.08, 45.20], ["TopMetal1", 634.08, 45.20], ["TopMetal1", 684.08, 45.20], ["TopMetal1", 734.08, 45.20], ["TopMetal1", 784.08, 45.20], ["TopMetal1", 834.08, 45.20], ["TopMetal1", 884.08, 45.20], ["TopMetal1", 934.08, 45.20], ["TopMetal1", 984.08, 45.20], ["TopMetal1", 1034.08, 45.20],
   ["TopMetal1", 34.08, 95.60], ["TopMetal1", 84.08, 95.60], ["TopMetal1", 134.08, 95.60], ["TopMetal1", 184.08, 95.60], ["TopMetal1", 234.08, 95.60], ["TopMetal1", 284.08, 95.60], ["TopMetal1", 334.08, 95.60], ["TopMetal1", 384.08, 95.60], ["TopMetal1", 434.08, 95.60], ["TopMetal1", 484.08, 95.60], ["TopMetal1", 534.08, 95.60], ["TopMetal1", 584.08, 95.60], ["TopMetal1", 634.08, 95.60], ["TopMetal1", 684.08, 95.60], ["TopMetal1", 734.08, 95.60], ["TopMetal1", 784.08, 95.60], ["TopMetal1", 834.08, 95.60], ["TopMetal1", 884.08, 95.60], ["TopMetal1", 934.08, 95.60], ["TopMetal1", 984.08, 95.60], ["TopMetal1", 1034.08, 95.60],
