@@ -27,8 +27,8 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        run at zero misdirection, each at least 1,250 dots a kilocycle
      - Passes. The cycle model gives 1.56 to 1.60 dots a cycle in the steady state and at least 1.536 over the worst
        line at zero, typical and extreme misdirection (runs/throughput.rst). The ``workload`` run gives 1,622 dots a
-       kilocycle and ``zero_misdirection`` 1,562, both passing in the top's whole sign-off top_full8
-       (runs/shimla_ref_signoff_5.txt). Note
+       kilocycle and ``zero_misdirection`` 1,569 over lines 8 and 9 of a 13-line page, both passing in the whole
+       sign-offs top_full11 and part_full8 (runs/shimla_ref_signoff_8.txt). Note
        that our model does not reproduce the failing case, since plain round-robin gives 1.55 to 1.76 over the worst
        line
    * - R2
@@ -39,8 +39,8 @@ that covers the finding, with its figure and the run's name, or says "open" and 
      - Testbench run with only one lane's nozzles firing, which must take a beat every two cycles
      - Passes. The first form of the check counted a window that held row clears and failed at 491 beats a kilocycle,
        because a clear takes its bank port ahead of the lane. The specification now gives the peak for cycles without a
-       clear and at least 480 over a whole page. The ``one_lane`` run passes with 500 over its 11 lines without a clear
-       and 491 over its 16-line page (splat_bank_signoff_1). The model's peak rate was not run
+       clear and at least 480 over a whole page. The one-lane page of the ``workload`` run passes with 500 over its 11
+       lines without a clear and 491 over its 16-line page (top_full11). The model's peak rate was not run
    * - R3
      - ``presetn`` falls after the core has seen a write request, and the core carries it out later, with reset
        address or data
@@ -49,18 +49,19 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        the request, and the minimum reset length covers both domains
      - Testbench run asserting ``presetn`` in each ``pclk`` and ``clk`` cycle of a write and of a read, then checking
        every register and table word
-     - Passes. The ``reset_apb`` run asserts ``presetn`` at every offset, 0.9 clk periods apart, of a write to LINES, a
-       nozzle word and a profile word and of a read, and each target holds its old or its new value with the sentinel
-       words unchanged (splat_bank_signoff_1). It does not read back every table word after each case
+     - Passes. The ``workload`` run asserts ``presetn`` at every offset, 0.9 clk periods apart, of a write to LINES,
+       a nozzle word and a profile word and of a read, and each target holds its old or its new value (top_full11).
+       The sentinel words are read after each kind's cases, not after every case, and no table word is read back
+       after each case
    * - R4
      - The first access after ``presetn`` rises reaches a slave still in its synchronized reset and hangs or is lost
      - medium
      - ``apb_pready`` is low while the slave is in reset, and a transfer starts on ``apb_psel`` with or without
        ``apb_penable``
      - Testbench run with a write and a read in the first ``pclk`` cycle after each reset ends
-     - Passes. ``reset_apb`` reads in the first ``pclk`` cycle after ``presetn`` rises and starts transfers with
-       ``apb_penable`` high at ``apb_psel``, and ``reset_core`` and ``reset_both`` write and read right after their
-       resets (splat_bank_signoff_1). The later sweep of ``rst_n`` across a STATUS read found a read answered 0 without
+     - Passes. The ``workload`` run reads in the first ``pclk`` cycle after ``presetn`` rises and starts transfers
+       with ``apb_penable`` high at ``apb_psel``, and its core reset part and the ``reset_both`` run write and read
+       right after their resets (top_full11). The later sweep of ``rst_n`` across a STATUS read found a read answered 0 without
        ``apb_pslverr``. The APB fix that followed cleared the pending rows, and the whole bench passes after it in
        the sign-offs part_full7 and top_full8 (runs/splat_bank_signoff_4.txt, runs/shimla_ref_signoff_5.txt)
    * - R5
@@ -69,8 +70,9 @@ that covers the finding, with its figure and the run's name, or says "open" and 
      - START stays pending and ``dot_ready`` low until the old page's last row has been cleared
      - Testbench run of back-to-back pages with START right after the last beat, and with ``ref_ready`` held low
        across the boundary
-     - Passes. ``ref_backpressure_pages`` starts pages of 4 and 3 lines right after the last beat, holds ``ref_ready``
-       low for 1,000 to 2,500 cycles across the boundaries and ends with pages of 1 and 2 lines (splat_bank_signoff_1)
+     - Passes. The backpressure part of the ``workload`` run starts pages of 4 and 3 lines right after the last beat,
+       holds ``ref_ready`` low for 300 to 500 cycles across the boundaries, long enough to keep the 16-word output
+       FIFO full for hundreds of cycles, and ends with pages of 1 and 2 lines (top_full11)
    * - R6
      - With pins in the inner half of each partition edge the top crowds the spine's centre to about 80% and leaves
        450 um plain strips at its ends, and a slot-to-centre path grows to 2.2 mm
@@ -116,8 +118,8 @@ that covers the finding, with its figure and the run's name, or says "open" and 
      - low
      - The bank port keeps the two previous sums and forwards the newer match
      - Testbench runs with updates to one word one, two and three cycles apart and at saturation
-     - Passes. The ``same_word`` run sends dots one cycle apart that hit one word in patterns of hits and misses over
-       five dots (splat_bank_signoff_1). No record gives a count of saturated words for it
+     - Passes. The same-word pages of the ``sparse_extreme`` run send dots one cycle apart that hit one word in
+       patterns of hits and misses over five dots (top_full11). No record gives a count of saturated words for it
    * - S1
      - The stream ports are timed from our own mean clock arrival while the neighbours are balanced to 5.1 ns. A legal
        tree at 4.0 ns loses 1.1 ns on the dot input that sign-off does not see, and the outputs' hold is wrong
@@ -143,8 +145,8 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        last beat and stays low until the next page starts
      - Model case tests/cases/model (6 lines and 3 rows, whose last lines reach rows 3 to 5, all dropped). Testbench runs of
        back-to-back pages with odd and even P
-     - Passes. The model case matches the word and bank path, and the ``model`` run and ``ref_backpressure_pages``
-       (pages of 4 and 3 lines back to back, then of 1 and 2 lines) pass (splat_bank_signoff_1)
+     - Passes. The model case matches the word and bank path, and the model page and the backpressure part of the
+       ``workload`` run (pages of 4 and 3 lines back to back, then of 1 and 2 lines) pass (top_full11)
    * - S3
      - ``presetn`` asserted asynchronously into the core changes the write strobe and captured address and data inside
        the setup window of registers and macros that ``presetn`` must not disturb
@@ -154,7 +156,7 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        ``presetn`` completes wholly or has no effect
      - Testbench run asserting ``presetn`` in each ``clk`` cycle of a write, checking that the target holds the old or
        the new value. The clock-domain crossing check of the synchronizer
-     - Passes. ``reset_apb`` passes as in R3, and the top's crossing check finds the ``presetn`` synchronizer and
+     - Passes. The ``presetn`` cases of the ``workload`` run pass as in R3, and the top's crossing check finds the ``presetn`` synchronizer and
        passes all 13 items in the whole sign-off top_full8 (runs/shimla_ref_signoff_5.txt)
    * - T1
      - The slot's age class was formed by continuous assignments that call a function reading the age reference

@@ -798,8 +798,9 @@ The models are plain Python 3 with NumPy and need no build step.
 * ``model/render.py`` holds the bit-exact page model. ``render(nozzle_words, profile_entries, lines, dots)`` returns
   the reference stream of one page.
 * ``python3 model/gen_case.py`` regenerates the testbench case in tests/cases/model byte for byte (seed 5, 6 print
-  lines, 12 dead nozzles). It also runs the page through the word alignment and bank mapping, one saturating word
-  update at a time, and stops if that disagrees with the pixel model.
+  lines, 12 dead nozzles, nozzles 0 to 511 firing, 192 profile entries). It also runs the page through the word
+  alignment and bank mapping, one saturating word update at a time, and stops if that disagrees with the pixel
+  model.
 * ``python3 model/throughput.py --lines 256 --threads 4`` prints the throughput table.
 
 The case files are in ``$readmemh`` format, each with one comment line at the top.
@@ -814,8 +815,8 @@ The case files are in ``$readmemh`` format, each with one comment line at the to
      - 1,024 of 16 hex digits
      - partition 0 words 0 to 255, then partitions 1, 2 and 3
    * - profile.hex
-     - 256 of 32 hex digits
-     - profile entries 0 to 255, bits 127:0
+     - 192 to 256 of 32 hex digits
+     - profile entries from 0, bits 127:0
    * - lines.hex
      - 1 of 4 hex digits
      - P
@@ -849,3 +850,11 @@ the south pins and a buffer at the ``scan_en`` pin (runs/shimla_ref_layout.rst, 
 The whole sign-off on run 27 (top_full9) passes every check but the mutants, with the same six survivors, and the
 figures record, which held run 20's area, power and wire length until it was written anew from that run. A second
 whole sign-off (top_full10) then gave the same figures and SIGNOFF OPEN on the mutants alone.
+
+The testbench was then regrouped into five runs that share their table loads (runs/bench_runs.rst). Its checks are
+those of the eleven runs before, and it simulates 3,723 us against 5,679. The one-lane page moved ahead of the
+model's page after the partition's mutant 22 survived on the model vectors' profile, and the partition then passes
+its whole sign-off again (part_full9) with the same mutant score as before. Power is now taken over the workload's
+full-coverage window instead of the whole run: 38.4 mW a partition and 223.6 mW for the top (part_full9 SIGNOFF
+PASS, top_full12 SIGNOFF OPEN on the mutants alone). A copy of the kit's antenna deck that credits a diode only from
+the layer that joins it finds no violation in the top's GDS (runs/shimla_ref_antenna.rst).

@@ -1,0 +1,104 @@
+Testbench in five runs
+======================
+
+The testbench's eleven runs took 53 s in Verilator together (top_full10's build, one after another on one core),
+against 40 s for all runs. Wall time follows simulated time at about 107 us a second whatever the activity, because
+the design's evaluation dominates, and most of the simulated time went into table loads. An APB transfer takes about
+200 ns at the specification's 20 ns ``pclk``, so a full nozzle table costs about 420 us and a full profile table
+about 160 us, and three runs loaded both.
+
+Change
+------
+
+The parts that can share loaded tables now run inside one run, and both clocks keep the specification's periods:
+
+- ``workload`` loads the typical tables once. After its full-coverage page (whose window and figures are unchanged)
+  come the one-lane page, the model vectors' profile and page, the backpressure pages, the ``presetn`` cases and the
+  core reset part. ``presetn`` in mid-traffic now falls in lines 15 to 17 of the workload page, after the window.
+- ``sparse_extreme`` takes the same-word pages on its own profile.
+- ``zero_misdirection`` runs 13 lines and measures lines 8 and 9, one with a row retired and one without, since
+  without misdirection every line runs alike.
+- The model case is a 6-line page on nozzles 0 to 511 with 192 profile entries, so its page needs 256 nozzle writes.
+  Its generator had used 64 where the interface gives 128 for the row half of the bank address in its word model,
+  which a page of three rows never showed.
+- Full readbacks became readbacks at word or entry 0 and every power of two, in every partition, half and quarter,
+  and the bench fails if two addresses one bit apart hold the same data.
+- The ``ref_ready`` holds across page boundaries are 300 to 500 cycles instead of 1,000 to 2,500, which still keeps
+  the 16-word output FIFO full for hundreds of cycles. The 18-line page releases the stream once row progress has
+  held the dots back for 256 cycles, and fails if it never does.
+- The ``presetn`` sweep reads its sentinel words after each kind's cases instead of after each case.
+
+.. list-table:: Simulated time (us)
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - workload (with model, one_lane, ref_backpressure_pages, reset_core, reset_apb)
+     - 860 + 1,146 + 279 + 627 + 432 + 454
+     - 2,099
+   * - zero_misdirection
+     - 703
+     - 653
+   * - sparse_extreme (with same_word)
+     - 351 + 383
+     - 577
+   * - tables
+     - 309
+     - 259
+   * - reset_both
+     - 135
+     - 135
+   * - all
+     - 5,679
+     - 3,723
+
+That is 35 s at 107 us a second. The host's speed changed over the day: an hour later the old bench ran at 89 us a
+second, and there the new one takes 42 s. The sign-off's own note, taken while its other checks share the host,
+read 57 and 58 s.
+
+Mutants
+-------
+
+The top's verdicts are unchanged: 24 of 30 and 18 of 20, the same survivors (bench_mut2 on an intermediate form,
+top_full11, and top_full12 on the final one). The partition's sign-off part_full8 caught 26 of 30 against 27 in part_full7. Its mutant 22, line tag
+bit 1 of the weight stage held at 0, had slowed one lane's page to 466 beats a kilocycle, under the bound of 480. In
+part_full8 the one-lane page ran on the model vectors' profile, whose many zero weights leave the lane idle enough to
+hide the loss. The page now runs first after the workload page, on the typical tables, and the mutant fails it again
+with 466. The partition's sign-off part_full9 on that bench catches 27 of 30 and 18 of 20 again, with the survivors
+of part_full7, and gives SIGNOFF PASS.
+
+Power
+-----
+
+The sign-off takes power from the workload run's activity. Neither configuration named a window, so the figure was
+the mean over the whole run, table loads included, and it moved with the run's contents (partition 11.109 mW before,
+10.426 mW in part_full8, top 89.98 and 85.96 mW). Both configurations now take the window that the run prints, the
+steady state of the full-coverage page, 685,046 to 799,085 ns: 38.419 mW for a partition (part_power1 and
+part_full9) and 223.63 mW for the top, whose figure adds each partition's own (top_full12).
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - verdict
+   * - part_full8
+     - d8f27c9
+     - FAIL on the figures record alone (power over the whole run, 10.426 against 11.109 mW); mutants 26 of 30
+   * - top_full11
+     - d8f27c9
+     - FAIL on the figures record (85.96 against 89.98 mW) and OPEN on mutants, 24 of 30
+   * - part_full9
+     - 433f9b2, power over the window
+     - SIGNOFF PASS, mutants 27 of 30 and 18 of 20
+   * - top_full12
+     - 433f9b2, power over the window
+     - SIGNOFF OPEN on mutants alone, 24 of 30 and 18 of 20; setup +0.063 ns, hold +0.068 ns as before
+
+Excerpts are in splat_bank_signoff_5.txt and 6.txt and shimla_ref_signoff_8.txt and 9.txt. The runs' time in the
+sign-off's note was 48 to 58 s, with the other checks on the host. No run of the bench alone on an idle host at the
+morning's speed was repeated after the last change, so the 35 s figure is the simulated time at that speed.
