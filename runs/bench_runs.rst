@@ -54,8 +54,9 @@ The parts that can share loaded tables now run inside one run, and both clocks k
      - 3,723
 
 That is 35 s at 107 us a second. The host's speed changed over the day: an hour later the old bench ran at 89 us a
-second, and there the new one takes 42 s. The sign-off's own note, taken while its other checks share the host,
-read 57 and 58 s.
+second, and there the new one took 42 s. On the idle host after the last change, one run after another, the five
+runs of top_full12's build took 35.7 s and the eleven of top_full10's build 51.8 s. The sign-off's own note, taken
+while its other checks share the host, read 48 to 58 s.
 
 Mutants
 -------
@@ -99,6 +100,4 @@ Sign-off
      - 433f9b2, power over the window
      - SIGNOFF OPEN on mutants alone, 24 of 30 and 18 of 20; setup +0.063 ns, hold +0.068 ns as before
 
-Excerpts are in splat_bank_signoff_5.txt and 6.txt and shimla_ref_signoff_8.txt and 9.txt. The runs' time in the
-sign-off's note was 48 to 58 s, with the other checks on the host. No run of the bench alone on an idle host at the
-morning's speed was repeated after the last change, so the 35 s figure is the simulated time at that speed.
+Excerpts are in splat_bank_signoff_5.txt and 6.txt and shimla_ref_signoff_8.txt and 9.txt.
