@@ -98,7 +98,7 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        and 0.068 ns worst hold over both levels, so the 670 hold misses of the case do not occur. Flat setup passes
        with 0.054 ns. Insertion delay is 4.701 ns slow and 1.993 ns fast, with skew 0.580 and 0.247 ns over every flop
        and SRAM clock pin of both levels. The minimum delays of the partition port budgets are derived from the top's
-       placements (runs/splat_bank_budgets.rst, not derived again since the trunk). Open: the delay that balances the
+       placements and hold on run 27, with the trunk's shared clock path credited (runs/splat_bank_budgets.rst). Open: the delay that balances the
        top's flops to the partitions still sits in the top flops' own subtree. The common trunk that run 27 added lies
        ahead of every branch and delays both sides alike
    * - R8

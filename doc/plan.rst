@@ -649,137 +649,122 @@ partition's timing views, in one session a corner and mode (``flow/splat_bank/po
   latency and its setup or hold time, read as the required time at the pin.
 
 Each figure is then expressed as the external delay that it makes in the partition's frame, whose zero is the
-clock's arrival at the partition's clock pin plus the partition's mean register arrival (1.296 ns at the slow corner
-and 0.558 ns at the fast one, measured on the partition layout that the top read). The top's clock uncertainty is
-taken out, because the partition's constraints add their own. The partition's clock pin is taken early or late,
-whichever makes the figure worse, and the clock path that both ends share is not credited, so the figures are
-pessimistic by up to about 0.03 ns at the fast corner.
+clock's arrival at the partition's clock pin plus the partition's mean register arrival (1.2325 ns at the slow corner
+and 0.5288 ns at the fast one on the current partition layout). The top's clock uncertainty is taken out, because the
+partition's constraints add their own. The partition's clock pin is taken early or late, whichever makes the figure
+worse, and the early-late spread of the clock path that every pair shares, the top's trunk up to the tree's first
+branch, is credited back (0.236 ns slow, 0.103 ns fast on run 27). A pair whose clock paths share more than the
+trunk keeps the rest of that pessimism.
 
-We measured three of the top's layouts while it changed, all with the same partition layout
-(runs/splat_bank_budgets.rst):
+Each minimum delay is the group's shortest top-side delay over the four placements of three of the top's layouts
+(budgets 1 to 3, measured while the top changed, all with one partition layout), both corners and both modes, less a margin of 0.10 ns, rounded down to a multiple of 0.05 ns.
+Every shortest delay falls at the fast corner, and the two modes differ by at most 1 ps. The margin covers the move of
+a group's shortest delay from one layout to the next (up to 0.09 ns), the difference between the global route's wire
+estimate and extracted wires at minimum RC, and the top's clock tree after detailed routing. A minimum above zero
+asks the top to keep its shortest path to or from that group at least that long, so the top adds the hold buffers
+that it needs. The maximum delays are the first set, planned before any layout.
 
-* budgets 1, the database of commit 75c3337, whose grant loop change was later taken back (global route with repair,
-  -2.308 ns of setup slack);
-* budgets 2, a database built from commit 7e2f974 with the next placement change in progress (-0.553 ns);
-* budgets 3, the database of commit b366aa6, with the 1.2 mm spine and the balanced reset and scan enable trees
-  (+0.076 ns).
-
-Each minimum delay is the group's shortest top-side delay over the four placements of all three layouts, both corners
-and both modes, less a margin of 0.10 ns, rounded down to a multiple of 0.05 ns. Every shortest delay falls at the fast
-corner, and the two modes differ by at most 1 ps. The shortest delay of a group moved by up to 0.09 ns from one
-layout to the next (``scan_out``, from 0.079 to -0.012 ns), which is what the margin is for. It also covers the
-difference between the global route's wire estimate and extracted wires at minimum RC, and the top's clock tree after
-detailed routing. A minimum above zero asks the top to keep its shortest path to or from that group at least that
-long, so the top adds the hold buffers that it needs.
-
-.. list-table:: Partition port budgets and the top-side delays that set them (ns)
+.. list-table:: Partition port budgets and the top-side delays of run 27 (ns)
    :header-rows: 1
-   :widths: 20 22 8 7 21 22
+   :widths: 20 22 8 7 16 27
 
    * - group
      - ports
      - max
      - min
-     - shortest of four, fast (run)
-     - longest of four, slow, budgets 3
+     - shortest of four, fast
+     - longest of four, slow
    * - bank operations
      - ``bank_*`` in
      - 4.0
      - -0.05
-     - 0.055 (budgets 1)
-     - 2.773
+     - 0.001
+     - 1.997
    * - retire read data
      - ``ret_*`` out
      - 4.0
      - -0.10
-     - 0.049 (budgets 2)
-     - 1.767
+     - 0.267
+     - 1.599
    * - request paths
      - ``req_*`` out
      - 1.5
      - -0.10
-     - 0.018 (budgets 3)
-     - 4.858
+     - 0.171
+     - 4.349
    * - request ready
      - ``req_ready`` in
      - 1.5
      - -0.05
-     - 0.073 (budgets 2)
-     - 0.929
+     - 0.032
+     - 0.895
    * - dot stream
      - ``dot_valid``, ``dot_size`` in
      - 2.5
      - 0.05
-     - 0.182 (budgets 2)
-     - 2.775
+     - 0.248
+     - 2.099
    * - dot ready
      - ``dot_ready`` out
      - 2.5
      - 0.20
-     - 0.304 (budgets 1)
-     - 4.162
+     - 0.615
+     - 4.378
    * - configuration bus
      - ``cfg_*`` in
      - 2.5
      - 0.0
-     - 0.104 (budgets 2)
-     - 4.256
+     - 0.032 (address and data), 0.080 (control)
+     - 3.630 (address and data), 2.995 (control)
    * - configuration read data
      - ``cfg_rvalid``, ``cfg_rdata`` out
      - 4.0
      - -0.10
-     - 0.040 (budgets 3)
-     - 2.659
+     - 0.223
+     - 3.289
    * - row progress
      - ``lane_lines`` out
      - 4.0
      - 0.0
-     - 0.142 (budgets 2)
-     - 4.259
+     - 0.539
+     - 4.187
    * - scan inputs
      - ``scan_in`` in
      - 4.0, shift 10.0
      - 0.0
-     - 0.131 (budgets 3)
-     - 4.728, shift 12.728
+     - 0.073
+     - 4.128, shift 12.128
    * - scan outputs
      - ``scan_out`` out
      - 4.0, shift 10.0
      - -0.15
-     - -0.012 (budgets 2)
-     - 0.748
+     - 0.187
+     - 1.284
 
 In shift every functional port keeps a maximum of 4.0 ns. ``lane_index`` is tied by the top and keeps a minimum of 0.
 ``rst_n`` enters the partition's reset synchronizer and is not timed as data. ``test_mode`` and ``scan_en`` are
 constant in functional mode and timed at 40 ns in shift.
 
-The maximum delays do not hold on any of the three layouts. We keep them, because the top is not closed and its
-longest delays moved by up to 3.4 ns from one layout to the next, and because each miss below is the top's to mend or
-a budget that the top's structure sets, not a path that the partition can shorten. Budgets 3 leaves these misses at
-the slow corner:
+Every minimum holds on run 27. The maximum delays miss there on the request paths, ``dot_ready``, the configuration
+inputs, the row progress and the scan inputs:
 
-* Request paths. ``req_valid`` and ``req_tag`` (64 of the 400 timed pins in every placement) reach 4.86 ns, because
-  they feed the slot's age and grant logic in the cycle in which they arrive when the slot is empty. The 1.5 ns budget
-  was planned for a register-to-register path from C0 to C1 and does not fit that pass-through. The partition's own
-  path from its mean clock arrival to these pins takes up to 1.4 ns at the slow corner, so about 4.8 ns is the most
-  that it could give this group, about what budgets 3 takes.
-* Configuration bus. The bus runs from the APB block at the spine's south end to the north partitions, whose inputs
-  reach 4.26 ns against 2.5 ns (46 of 62 pins of ``u_part1`` and 45 of ``u_part3``, and 4 pins each of ``u_part0``
-  and ``u_part2``). It changes only while the renderer is stopped, but it is timed as a one-cycle path.
-* ``dot_ready`` from every placement (up to 4.16 ns against 2.5), one ``dot_size`` pin of ``u_part1`` (2.78 ns) and
-  three ``lane_lines`` pins (up to 4.26 ns against 4.0).
+* Request paths. ``req_valid`` and ``req_tag`` reach 4.35 ns, because they feed the slot's age and grant logic in the
+  cycle in which they arrive when the slot is empty. The 1.5 ns budget was planned for a register-to-register path
+  from C0 to C1 and does not fit that pass-through.
+* Configuration bus. The bus runs from the APB block at the spine's south end to the north partitions. It changes
+  only while the renderer is stopped, but it is timed as a one-cycle path.
+* ``dot_ready`` from the dot input unit south of the crossbar to ``u_part1`` (4.38 ns against 2.5), and
+  ``lane_lines`` pins of ``u_part2`` (4.19 ns against 4.0).
 * Scan inputs. The chains enter the partitions straight from the top's ``scan_in`` ports, whose own budget (2.0 ns in
-  functional mode and 10.0 ns in shift) and wire exceed the partition's 4.0 and 10.0 ns (4.73 and 12.73 ns). No layout
-  removes this. Either the partition's budget grows by the top's port budget and about 2.7 ns of wire, or a top
-  register starts each chain.
+  functional mode and 10.0 ns in shift) and wire exceed the partition's budgets.
 
-The long single nets of budgets 1 (``bank_data``, ``ret_data`` and ``dot_size`` pins at 4.1 to 5.6 ns behind a small
-buffer on about 1.5 pF of detoured wire) are gone in budgets 2 and 3.
-
-The partition rebuilt with these budgets meets hold in both modes at every corner, with 0.040 ns at the fast corner on
-a ``bank_`` input, where the new minimum binds. Its whole sign-off misses setup at the slow corner by 0.063 ns on an
-internal path and by 0.030 ns at ``cfg_rdata``, neither held by a new budget, and so does not pass
-(runs/splat_bank_budgets.rst).
+A set raised to hold on run 27 (budgets 5) was met by the rebuilt partition, whose whole sign-off passed, but the top
+rebuilt on that partition moved its top-side delays by up to 1.3 ns and missed seven maxima again, on unchanged
+groups too (runs/splat_bank_budgets.rst). The top is placed and repaired with the partition's real timing views, so
+nothing holds its side of a crossing path to the budget, and the top's placement swings between runs. A set of
+maximum delays that holds in all four placements therefore needs budget views of the partition in the top's flow,
+with the real views kept for sign-off. Until then the committed set holds for the minimum delays alone, and the top's
+crossing paths are judged whole in sign-off and in flat timing.
 
 Throughput
 ----------

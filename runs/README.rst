@@ -180,6 +180,24 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 171
      - 0 (0)
      - 1,371,434 um2 top cells, 3403 x 2691 um die
+   * - splat_bank part_full10
+     - splat_bank
+     - routed, whole sign-off, PASS, on port budgets 5 (taken back)
+     - +0.099
+     - 0
+     - +0.064
+     - 0
+     - 0 (0)
+     - 291,210 um2 cells, 1,090.56 x 1,319.22 um die
+   * - shimla_ref run 28
+     - shimla_ref
+     - routed, routed repair, final GDS, on part_full10's partition (taken back)
+     - +0.028 (flow)
+     - 0
+     - +0.063 (flow)
+     - 552
+     - (0)
+     - top-side delays up to 1.3 ns longer than on run 27 (splat_bank_budgets.rst, budgets 6)
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna

@@ -395,3 +395,171 @@ Raising these budgets to the measured figures would leave the partition short on
 dot input paths have 0.30 ns and the configuration line count 0.38 ns of setup slack, against the 0.9 and 1.7 ns
 that the budgets would take. The top is timed with the partition's views, so the paths themselves are judged and
 met (top_full6, flat timing +0.007 ns); what stays open is one set of maximum budgets that holds everywhere.
+
+Budgets 5 and 6: the trunk, and a top that moves
+------------------------------------------------
+
+Run 27 put a trunk of twenty buffers ahead of the whole clock tree (runs/shimla_ref_layout.rst, round six). The
+measurement took each clock end early or late, whichever was worse, over the whole path, so the trunk's early-late
+spread came in twice. On run 27 four minimum budgets then read as missed (``bank_`` inputs -0.102 ns against -0.05,
+``req_ready`` -0.071, the configuration inputs -0.071 and ``scan_in`` -0.030, all at the fast corner), although the
+flat timing of both levels meets hold with 0.068 ns.
+
+The measurement now credits the clock path that every launch and capture pair shares. It follows the clock from
+``clk`` through single-load buffers to the first cell that branches (``clkbuf_2_0_0_clk`` on run 27) and adds the
+early-late spread there back, 0.236 ns at the slow corner and 0.103 ns at the fast one. Where the two clock paths share
+more than this, the rest is still not credited. The script also writes each pin's figures
+(``*_pins.csv``) and measures the configuration inputs in two groups, control with the line count and address with
+data, because their tightest pins differ.
+
+On run 27 with the committed budgets (build/port_budgets7) every minimum now holds, and the maxima miss on six groups:
+
+.. list-table:: Run 27, worst of four placements (ns), with the trunk credited
+   :header-rows: 1
+
+   * - group
+     - shortest, fast
+     - min budget
+     - longest, slow
+     - max budget
+   * - bank operations
+     - 0.001
+     - -0.05
+     - 1.997
+     - 4.0
+   * - retire read data
+     - 0.267
+     - -0.10
+     - 1.599
+     - 4.0
+   * - request paths
+     - 0.171
+     - -0.10
+     - 4.349
+     - 1.5
+   * - request ready
+     - 0.032
+     - -0.05
+     - 0.895
+     - 1.5
+   * - dot stream
+     - 0.248
+     - 0.05
+     - 2.099
+     - 2.5
+   * - dot ready
+     - 0.615
+     - 0.20
+     - 4.378
+     - 2.5
+   * - configuration control
+     - 0.080
+     - 0.0
+     - 2.995
+     - 2.5
+   * - configuration address and data
+     - 0.032
+     - 0.0
+     - 3.630
+     - 2.5
+   * - configuration read data
+     - 0.223
+     - -0.10
+     - 3.289
+     - 4.0
+   * - row progress
+     - 0.539
+     - 0.0
+     - 4.187
+     - 4.0
+   * - scan inputs
+     - 0.073
+     - 0.0
+     - 4.128, shift 12.128
+     - 4.0, shift 10.0
+   * - scan outputs
+     - 0.187
+     - -0.15
+     - 1.284
+     - 4.0
+
+A set from run 27
+~~~~~~~~~~~~~~~~~
+
+We then derived a set that holds on run 27 (budgets 5): each maximum that run 27 exceeds became its longest
+top-side delay plus 0.20 ns, rounded up to 0.05 ns (request paths 4.55, ``dot_ready`` 4.6, configuration control 3.2,
+address and data 3.85, row progress 4.4, ``scan_in`` 4.35 and 12.35 in shift), and the minima went down where the
+shortest delay less 0.10 ns fell below them (``bank_``, ``req_ready`` and address and data to -0.10,
+configuration control and ``scan_in`` to -0.05). Against the partition layout of run 27 only the line count's low
+bits fell short (``cfg_lines[1]`` with 0.441 ns at 2.5 ns, so -0.26 ns at 3.2), and the flow's repair was left to
+find that.
+
+The partition rebuilt with it met every budget and passed its whole sign-off, better than before:
+
+::
+
+   SIGNOFF PASS splat_bank: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   setup_slack_ns=0.099142 hold_slack_ns=0.063637 synth_cells=10071 power_mw=38.635       (part_full10)
+
+Its synthesis came out 848 um2 smaller, so its outline lost two sites of width (1,090.56 um). The top rebuilt on it
+(run 28) routed clean and ended its repair at +0.028 ns setup and +0.063 ns hold in the flow, against +0.054 and
++0.068 ns on run 27, with 552 tracks over on 524 global route edges against 171 on 139. Measured on run 28
+(budgets 6), every minimum of the new set still holds, but seven maxima miss at the slow corner, by up to 1.3 ns,
+on groups whose budgets had not changed as well as on the new ones:
+
+.. list-table:: Longest top-side delay at the slow corner, worst of four (ns)
+   :header-rows: 1
+
+   * - group
+     - run 27
+     - run 28
+     - budgets 5
+   * - bank operations
+     - 1.997
+     - 2.911
+     - 4.0
+   * - request paths
+     - 4.349
+     - 4.789
+     - 4.55
+   * - dot stream
+     - 2.099
+     - 3.425
+     - 2.5
+   * - dot ready
+     - 4.378
+     - 4.174
+     - 4.6
+   * - configuration control
+     - 2.995
+     - 3.776
+     - 3.2
+   * - configuration address and data
+     - 3.630
+     - 4.348
+     - 3.85
+   * - configuration read data
+     - 3.289
+     - 4.445
+     - 4.0
+   * - row progress
+     - 4.187
+     - 4.860
+     - 4.4
+   * - scan inputs
+     - 4.128
+     - 4.649
+     - 4.35
+
+The cause is in the top's flow, not in the partition. The top is placed, repaired and signed off with the partition's
+real timing views, so a path across the partition edge is judged whole, and nothing holds the top's share of it to
+the budget. The top's side of each such path moves freely within the whole path's slack, and the placement of the
+spine swings from one run to the next (README, open items). A set taken from one top layout therefore does not hold
+on the next, whatever margin it carries, and three rounds of measuring (budgets 1 to 3, then 4, now 5 and 6) have
+shown the same. The fix is to give the top's flow budget views of the partition, Liberty whose arcs are set by the
+budgets (input setup and hold from the maximum and minimum delays, output delays from the same), so that the top's
+repair holds its own side, while sign-off keeps the real views. That is not in this change.
+
+We took the change back, so the committed constraints keep the earlier set and run 27 stays the top's final layout.
+Budgets 5 and the logs of part_full10 and run 28 were kept outside the repository. The measurement's credit and its
+split groups stay.

@@ -28,8 +28,9 @@ set hold_uncertainty 0.05
 
 # PORT GROUPS
 # The groups of the partition's constraints, each with its minimum delay, its maximum delay in the functional and
-# in the shift mode, and its pins. lane_index is left out, since the top ties it; rst_n, scan_en and test_mode
-# carry no budget.
+# in the shift mode, and its pins. The configuration inputs share one budget but are measured in two groups, since
+# the line count's compare inside the partition is the tightest of them. lane_index is left out, since the top ties
+# it; rst_n, scan_en and test_mode carry no budget.
 set groups {
   bank_inputs     input  -0.05 4.0 4.0  {bank_valid* bank_clear* bank_addr* bank_data*}
   retire_outputs  output -0.10 4.0 4.0  {ret_valid ret_data*}
@@ -37,8 +38,8 @@ set groups {
   request_ready   input  -0.05 1.5 4.0  {req_ready*}
   dot_inputs      input   0.05 2.5 4.0  {dot_valid dot_size*}
   dot_ready       output  0.20 2.5 4.0  {dot_ready}
-  config_inputs   input   0.0  2.5 4.0  {cfg_valid cfg_write cfg_table* cfg_addr* cfg_upper cfg_wdata* cfg_start
-                                         cfg_lines*}
+  config_control  input   0.0  2.5 4.0  {cfg_valid cfg_write cfg_table* cfg_start cfg_lines*}
+  config_data     input   0.0  2.5 4.0  {cfg_addr* cfg_upper cfg_wdata*}
   config_outputs  output -0.10 4.0 4.0  {cfg_rvalid cfg_rdata*}
   row_progress    output  0.0  4.0 4.0  {lane_lines*}
   scan_inputs     input   0.0  4.0 10.0 {scan_in*}
@@ -74,12 +75,42 @@ proc pin_times {command pin} {
   return [list [tcl::mathfunc::max {*}$early] [tcl::mathfunc::min {*}$late]]
 }
 
+# COMMON CLOCK PATH
+# The clock runs through one chain of single-load buffers (the trunk) before it branches, so every launch and capture
+# pair shares that chain. Its early-late spread is credited back, as the timer does for a common path.
+set block [ord::get_db_block]
+set net [[$block findBTerm clk] getNet]
+set common_pin ""
+while {1} {
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    break
+  }
+  set outputs [lmap iterm [[[lindex $loads 0] getInst] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+    break
+  }
+  set common_pin "[[[lindex $outputs 0] getInst] getName]/[[[lindex $outputs 0] getMTerm] getName]"
+  set net [[lindex $outputs 0] getNet]
+}
+if {$common_pin eq ""} {
+  set credit 0.0
+  puts "common clock path: none, no credit"
+} else {
+  lassign [pin_times report_arrival [get_pins $common_pin]] common_early common_late
+  set credit [expr {$common_late - $common_early}]
+  puts [format "common clock path: to %s, %.3f to %.3f ns, credit %.3f ns" $common_pin $common_early $common_late $credit]
+}
+
 # MEASURE
 # Each pin's top-side delay is given as the external delay that it makes in the partition's frame, whose zero is
 # the mean clock arrival at the partition's registers. The partition clock pin is taken early or late, whichever
-# makes the figure worse, and the common clock path is not credited.
+# makes the figure worse, less the credit of the trunk. The two clock paths may share more than the trunk, which is
+# not credited.
 set report [open $::env(REPORT) w]
 puts $report "corner,mode,group,instance,pins,timed,shortest_ns,shortest_pin,longest_ns,longest_pin,under_min,over_max"
+set pin_report [open [file rootname $::env(REPORT)]_pins.csv w]
+puts $pin_report "corner,mode,group,instance,pin,shortest_ns,longest_ns"
 set misses {}
 foreach {group direction minimum func_maximum shift_maximum patterns} $groups {
   set maximum [expr {$mode eq "shift" ? $shift_maximum : $func_maximum}]
@@ -111,16 +142,16 @@ foreach {group direction minimum func_maximum shift_maximum patterns} $groups {
           continue
         }
         lassign $times data_early data_late
-        set shortest [expr {$data_early - $clock_late - $partition_mean}]
-        set longest [expr {$data_late - $clock_early - $partition_mean}]
+        set shortest [expr {$data_early - $clock_late - $partition_mean + $credit}]
+        set longest [expr {$data_late - $clock_early - $partition_mean - $credit}]
       } else {
         set times [pin_times report_required $pin]
         if {![llength $times]} {
           continue
         }
         lassign $times hold_required setup_required
-        set shortest [expr {$clock_early + $partition_mean - ($hold_required - $hold_uncertainty)}]
-        set longest [expr {$period + $clock_late + $partition_mean - ($setup_required + $setup_uncertainty)}]
+        set shortest [expr {$clock_early + $partition_mean - ($hold_required - $hold_uncertainty) + $credit}]
+        set longest [expr {$period + $clock_late + $partition_mean - ($setup_required + $setup_uncertainty) - $credit}]
       }
       incr timed
       if {$shortest < $minimum} {
@@ -130,6 +161,7 @@ foreach {group direction minimum func_maximum shift_maximum patterns} $groups {
         incr over
       }
       set name [string range [get_full_name $pin] [string length $instance/] end]
+      puts $pin_report [join [list $corner $mode $group $instance $name [format %.3f $shortest] [format %.3f $longest]] ,]
       if {![llength $short] || $shortest < [lindex $short 0]} {
         set short [list $shortest $name]
       }
@@ -163,6 +195,7 @@ foreach {group direction minimum func_maximum shift_maximum patterns} $groups {
   }
 }
 close $report
+close $pin_report
 
 # VERDICT
 puts "partition mean arrival $partition_mean ns, period $period ns, $corner corner, $mode mode"
