@@ -99,7 +99,8 @@ route: grt
 	  $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/6_grt.odb OUTPUT=$(SPLAT_BANK_DIR)/7_route.odb CLOCK_TREE_BUILT=1 \
 	  $(ROUTER) flow/splat_bank/route.tcl
 
-# Layout, netlist and parasitics first, then one timing view a corner, each in a session of its own.
+# Layout, netlist and parasitics first, then one timing view a corner, each in a session of its own, and the
+# budget views that the top's flow times the partition by.
 final: route
 	@$(STAGE) $(keys)/final.key "$(SPLAT_BANK_DEF) $(SPLAT_BANK_DIR)/final/splat_bank.v $(SPLAT_BANK_DIR)/final/splat_bank.spef $(SPLAT_BANK_DIR)/final/splat_bank.odb $(SPLAT_BANK_LEF)" \
 	  "$(keys)/route.key flow/splat_bank/final.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/8_final.log \
@@ -114,6 +115,16 @@ final: route
 	    "$(keys)/final.key flow/splat_bank/views.tcl $(COMMON_SCRIPTS) $(SPLAT_BANK_SDC)" $(logs)/8_views_$$corner.log \
 	    $(splat_bank_env) INPUT=$(SPLAT_BANK_DIR)/final/splat_bank.odb CORNER=$$corner ABSTRACT_LEF=$(SPLAT_BANK_LEF) \
 	    $(ROUTER) flow/splat_bank/views.tcl || exit 1; \
+	done
+	@for corner in slow fast; do \
+	  case $$corner in slow) libraries="$(SLOW_LIB_FILES)" ;; fast) libraries="$(FAST_LIB_FILES)" ;; esac; \
+	  $(STAGE) $(keys)/budget_$$corner.key "$(SPLAT_BANK_DIR)/abstract/splat_bank_budget_$$corner.lib" \
+	    "$(keys)/views_$$corner.key flow/splat_bank/budget_views.sh flow/splat_bank/budget_views.py \
+	    flow/splat_bank/clock_arrival.tcl $(SPLAT_BANK_SDC)" $(logs)/8_budget_$$corner.log \
+	    env CORNER=$$corner INPUT=$(SPLAT_BANK_DIR)/final/splat_bank.odb LIB_FILES="$$libraries" \
+	    SPEF=$(SPLAT_BANK_DIR)/abstract/splat_bank_$$corner.spef SDC_FILE=$(SPLAT_BANK_SDC) \
+	    VIEW=$(SPLAT_BANK_DIR)/abstract/splat_bank_$$corner.lib OUT=$(SPLAT_BANK_DIR)/abstract/splat_bank_budget_$$corner.lib \
+	    ROUTER="$(ROUTER)" sh flow/splat_bank/budget_views.sh || exit 1; \
 	done
 
 # KLayout merges the cells' and macros' GDS under the router's DEF.

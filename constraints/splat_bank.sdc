@@ -25,52 +25,63 @@ set_load 0.02 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # PORT BUDGETS
-# Each minimum is the group's shortest top-side delay over the four placements in three of the top's layouts
-# (budgets 1 to 3), at either corner and in either mode, less a margin of 0.10 ns and rounded down to 0.05 ns. The
-# plan derives them (partition port budgets), and flow/splat_bank/port_budgets.sh measures a top layout again.
+# Each minimum is the group's shortest top-side delay over the four placements, at either corner and in either
+# mode, less a margin of 0.10 ns and rounded down to 0.05 ns, or the earlier figure where that is lower. A maximum
+# that the top's layout exceeded is its longest top-side delay at the slow corner plus 0.20 ns, rounded up to
+# 0.05 ns. The figures in the comments are budgets 5 (run 27). The plan derives the set (partition port budgets),
+# flow/splat_bank/budget_views.py gives the top's flow a view of the partition made from it, and
+# flow/splat_bank/port_budgets.sh measures a top layout against it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # BANK PORT OPERATIONS
-# Shortest 0.055 ns, u_part2 at the fast corner (budgets 1).
+# Shortest 0.001 ns (u_part0, fast), longest 1.997 ns (u_part0).
 set bank_inputs [get_ports {bank_valid* bank_clear* bank_addr* bank_data*}]
 set_input_delay {*}$outside -max 4.0 $bank_inputs
-set_input_delay {*}$outside -min -0.05 $bank_inputs
+set_input_delay {*}$outside -min -0.10 $bank_inputs
 
 # RETIRE READ DATA
-# Shortest 0.049 ns, u_part1 at the fast corner (budgets 2).
+# Shortest 0.267 ns (u_part3, fast), longest 1.599 ns (u_part2).
 set retire_outputs [get_ports {ret_valid ret_data*}]
 set_output_delay {*}$outside -max 4.0 $retire_outputs
 set_output_delay {*}$outside -min -0.10 $retire_outputs
 
 # REQUEST PATHS
-# Shortest 0.018 ns out (u_part0, budgets 3) and 0.073 ns in (u_part0, budgets 2), both at the fast corner.
+# Out: shortest 0.171 ns (u_part1, fast), longest 4.349 ns (u_part3), since req_valid and req_tag reach the slot's
+# age and grant logic in the cycle in which they arrive. In: shortest 0.032 ns (u_part2, fast), longest 0.895 ns
+# (u_part1).
 set request_outputs [get_ports {req_valid* req_port* req_addr* req_data* req_tag* req_line*}]
-set_output_delay {*}$outside -max 1.5 $request_outputs
+set_output_delay {*}$outside -max 4.55 $request_outputs
 set_output_delay {*}$outside -min -0.10 $request_outputs
 set_input_delay {*}$outside -max 1.5 [get_ports req_ready*]
-set_input_delay {*}$outside -min -0.05 [get_ports req_ready*]
+set_input_delay {*}$outside -min -0.10 [get_ports req_ready*]
 
 # DOT STREAM
-# Shortest 0.182 ns in (budgets 2) and 0.304 ns out (budgets 1), both u_part0 at the fast corner.
+# In: shortest 0.248 ns (u_part0, fast), longest 2.099 ns (u_part3). Out: shortest 0.615 ns (u_part0, fast),
+# longest 4.378 ns (u_part1), the dot input unit standing south of the crossbar.
 set dot_inputs [get_ports {dot_valid dot_size*}]
 set_input_delay {*}$outside -max 2.5 $dot_inputs
 set_input_delay {*}$outside -min 0.05 $dot_inputs
-set_output_delay {*}$outside -max 2.5 [get_ports dot_ready]
+set_output_delay {*}$outside -max 4.6 [get_ports dot_ready]
 set_output_delay {*}$outside -min 0.20 [get_ports dot_ready]
 
 # CONFIGURATION BUS
-# Shortest 0.104 ns in (budgets 2) and 0.040 ns out (budgets 3), both u_part0 at the fast corner.
-set config_inputs [get_ports {cfg_valid cfg_write cfg_table* cfg_addr* cfg_upper cfg_wdata* cfg_start cfg_lines*}]
-set_input_delay {*}$outside -max 2.5 $config_inputs
-set_input_delay {*}$outside -min 0.0 $config_inputs
+# Control: shortest 0.080 ns (u_part2, fast), longest 2.995 ns (u_part1). Address and data: shortest 0.032 ns
+# (u_part2, fast), longest 3.630 ns (u_part1). They have budgets of their own, because the line count's compare
+# inside the partition cannot take the address's. Out: shortest 0.223 ns (u_part0, fast), longest 3.289 ns (u_part3).
+set config_control [get_ports {cfg_valid cfg_write cfg_table* cfg_start cfg_lines*}]
+set_input_delay {*}$outside -max 3.2 $config_control
+set_input_delay {*}$outside -min -0.05 $config_control
+set config_data [get_ports {cfg_addr* cfg_upper cfg_wdata*}]
+set_input_delay {*}$outside -max 3.85 $config_data
+set_input_delay {*}$outside -min -0.10 $config_data
 set config_outputs [get_ports {cfg_rvalid cfg_rdata*}]
 set_output_delay {*}$outside -max 4.0 $config_outputs
 set_output_delay {*}$outside -min -0.10 $config_outputs
 
 # ROW PROGRESS
-# Shortest 0.142 ns, u_part1 at the fast corner (budgets 2).
-set_output_delay {*}$outside -max 4.0 [get_ports lane_lines*]
+# Shortest 0.539 ns (u_part1, fast), longest 4.187 ns (u_part2).
+set_output_delay {*}$outside -max 4.4 [get_ports lane_lines*]
 set_output_delay {*}$outside -min 0.0 [get_ports lane_lines*]
 
 # LANE INDEX
@@ -86,10 +97,10 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN
-# The chains shift only in shift mode, but their ports keep the slow budget here too, so that every port is
-# timed in every mode. Shortest 0.131 ns in (u_part2, budgets 3) and -0.012 ns out (u_part1, budgets 2), both at
-# the fast corner.
-set_input_delay {*}$outside -max 4.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+# The chains shift only in shift mode, but their ports are timed here too, so that every port is timed in every
+# mode. In: shortest 0.073 ns (u_part2, fast), longest 4.128 ns (u_part1). Out: shortest 0.187 ns (u_part1, fast),
+# longest 1.284 ns (u_part1).
+set_input_delay {*}$outside -max 4.35 [get_ports scan_in*]
+set_input_delay {*}$outside -min -0.05 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min -0.15 [get_ports scan_out*]

@@ -27,37 +27,41 @@ set outside [at_mean_arrival core_clk]
 
 # SCAN CHAINS
 # The minimum delays are those of the functional mode, group by group, since the top-side delays are the same in
-# both modes.
-set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+# both modes. The longest scan input is 12.128 ns (u_part1, budgets 5 on run 27).
+set_input_delay {*}$outside -max 12.35 [get_ports scan_in*]
+set_input_delay {*}$outside -min -0.05 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min -0.15 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
-# They keep 4.0 ns and their functional minimum delays, so that the same top serves both modes.
+# They keep 4.0 ns, or the functional maximum where that is longer, and their functional minimum delays, so that
+# the same top serves both modes.
 set bank_inputs [get_ports {bank_valid* bank_clear* bank_addr* bank_data*}]
 set_input_delay {*}$outside -max 4.0 $bank_inputs
-set_input_delay {*}$outside -min -0.05 $bank_inputs
+set_input_delay {*}$outside -min -0.10 $bank_inputs
 set retire_outputs [get_ports {ret_valid ret_data*}]
 set_output_delay {*}$outside -max 4.0 $retire_outputs
 set_output_delay {*}$outside -min -0.10 $retire_outputs
 set request_outputs [get_ports {req_valid* req_port* req_addr* req_data* req_tag* req_line*}]
-set_output_delay {*}$outside -max 4.0 $request_outputs
+set_output_delay {*}$outside -max 4.55 $request_outputs
 set_output_delay {*}$outside -min -0.10 $request_outputs
 set_input_delay {*}$outside -max 4.0 [get_ports req_ready*]
-set_input_delay {*}$outside -min -0.05 [get_ports req_ready*]
+set_input_delay {*}$outside -min -0.10 [get_ports req_ready*]
 set dot_inputs [get_ports {dot_valid dot_size*}]
 set_input_delay {*}$outside -max 4.0 $dot_inputs
 set_input_delay {*}$outside -min 0.05 $dot_inputs
-set_output_delay {*}$outside -max 4.0 [get_ports dot_ready]
+set_output_delay {*}$outside -max 4.6 [get_ports dot_ready]
 set_output_delay {*}$outside -min 0.20 [get_ports dot_ready]
-set config_inputs [get_ports {cfg_valid cfg_write cfg_table* cfg_addr* cfg_upper cfg_wdata* cfg_start cfg_lines*}]
-set_input_delay {*}$outside -max 4.0 $config_inputs
-set_input_delay {*}$outside -min 0.0 $config_inputs
+set config_control [get_ports {cfg_valid cfg_write cfg_table* cfg_start cfg_lines*}]
+set_input_delay {*}$outside -max 4.0 $config_control
+set_input_delay {*}$outside -min -0.05 $config_control
+set config_data [get_ports {cfg_addr* cfg_upper cfg_wdata*}]
+set_input_delay {*}$outside -max 4.0 $config_data
+set_input_delay {*}$outside -min -0.10 $config_data
 set config_outputs [get_ports {cfg_rvalid cfg_rdata*}]
 set_output_delay {*}$outside -max 4.0 $config_outputs
 set_output_delay {*}$outside -min -0.10 $config_outputs
-set_output_delay {*}$outside -max 4.0 [get_ports lane_lines*]
+set_output_delay {*}$outside -max 4.4 [get_ports lane_lines*]
 set_output_delay {*}$outside -min 0.0 [get_ports lane_lines*]
 set_input_delay {*}$outside -max 4.0 [get_ports lane_index*]
 set_input_delay {*}$outside -min 0.0 [get_ports lane_index*]

@@ -1,12 +1,21 @@
 # SHIMLA_REF TOP
 # The partitions enter as their abstract and, once written, their timing views; until then they are black boxes.
+# The flow times them by their budget views, so that the top's repair holds its side of each crossing path to the
+# partition's port budgets; the final stage and sign-off time them by their real views.
 SHIMLA_REF_DIR := $(BUILD)/shimla_ref
 SHIMLA_REF_RTL ?= $(shell cat flow/shimla_ref/rtl.f)
 SHIMLA_REF_SDC := constraints/shimla_ref.sdc
 SHIMLA_REF_SHIFT_SDC := constraints/shimla_ref_shift.sdc
 SHIMLA_REF_PARTITION_LEF ?= $(BUILD)/splat_bank/abstract/splat_bank.lef
-SHIMLA_REF_PARTITION_SLOW ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_slow.lib)
-SHIMLA_REF_PARTITION_FAST ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_fast.lib)
+SHIMLA_REF_PARTITION_SLOW ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_budget_slow.lib)
+SHIMLA_REF_PARTITION_FAST ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_budget_fast.lib)
+SHIMLA_REF_PARTITION_REAL_SLOW ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_slow.lib)
+SHIMLA_REF_PARTITION_REAL_FAST ?= $(wildcard $(BUILD)/splat_bank/abstract/splat_bank_fast.lib)
+
+# The abstract gives each input's gate area from the layer at which the partition's own wiring reaches the gate,
+# and the router then checks the top's lower layers against no gate at all. Sign-off counts the gate on those
+# layers too, so the flow reads a copy whose gate areas hold on every layer, and its antenna repair covers them.
+SHIMLA_REF_FLOW_LEF := $(SHIMLA_REF_DIR)/splat_bank_gates.lef
 SHIMLA_REF_SCRIPTS := flow/common/open.tcl flow/common/report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 SHIMLA_REF_SPINE ?= 1200
 
@@ -16,11 +25,15 @@ shimla_ref_logs = $(SHIMLA_REF_DIR)/logs
 shimla_ref_env = env DESIGN_NAME=shimla_ref \
   RESULTS_DIR=$(SHIMLA_REF_DIR) REPORTS_DIR=$(SHIMLA_REF_DIR)/reports \
   SDC_FILE=$(SHIMLA_REF_SDC) SHIFT_SDC_FILE=$(SHIMLA_REF_SHIFT_SDC) \
-  MACRO_LEFS="$(SHIMLA_REF_PARTITION_LEF)" \
+  MACRO_LEFS="$(SHIMLA_REF_FLOW_LEF)" \
   SLOW_LIB_FILES="$(filter %stdcell_slow_1p08V_125C.lib,$(SLOW_LIB_FILES)) $(SHIMLA_REF_PARTITION_SLOW)" \
   FAST_LIB_FILES="$(filter %stdcell_fast_1p32V_m40C.lib,$(FAST_LIB_FILES)) $(SHIMLA_REF_PARTITION_FAST)" \
   SPINE_WIDTH=$(SHIMLA_REF_SPINE) WIRE_CORNERS=1
-shimla_ref_views = $(SHIMLA_REF_PARTITION_LEF) $(SHIMLA_REF_PARTITION_SLOW) $(SHIMLA_REF_PARTITION_FAST)
+shimla_ref_views = $(SHIMLA_REF_FLOW_LEF) $(SHIMLA_REF_PARTITION_SLOW) $(SHIMLA_REF_PARTITION_FAST) \
+  $(SHIMLA_REF_PARTITION_REAL_SLOW) $(SHIMLA_REF_PARTITION_REAL_FAST)
+shimla_ref_real_views = \
+  SLOW_LIB_FILES="$(filter %stdcell_slow_1p08V_125C.lib,$(SLOW_LIB_FILES)) $(SHIMLA_REF_PARTITION_REAL_SLOW)" \
+  FAST_LIB_FILES="$(filter %stdcell_fast_1p32V_m40C.lib,$(FAST_LIB_FILES)) $(SHIMLA_REF_PARTITION_REAL_FAST)"
 
 .PHONY: shimla_ref shimla_ref-synth shimla_ref-floorplan shimla_ref-scan shimla_ref-power shimla_ref-place \
   shimla_ref-channel shimla_ref-picture shimla_ref-cts shimla_ref-grt shimla_ref-congestion shimla_ref-route shimla_ref-eco \
@@ -31,12 +44,16 @@ shimla_ref: shimla_ref-channel shimla_ref-picture shimla_ref-final
 # The stage that the landing check takes the top to: its final layout, netlist, parasitics and merged GDS.
 SHIMLA_REF_REACHED ?= shimla_ref-final
 
-shimla_ref-synth:
+shimla_ref-synth: $(SHIMLA_REF_FLOW_LEF)
 	@mkdir -p $(SHIMLA_REF_DIR)/reports
 	@$(STAGE) $(shimla_ref_keys)/synth.key "$(SHIMLA_REF_DIR)/1_synth.v" \
 	  "$(SHIMLA_REF_RTL) $(SHIMLA_REF_SDC) tools/synth.tcl" $(shimla_ref_logs)/1_synth.log \
 	  $(shimla_ref_env) RTL_FILES="$(SHIMLA_REF_RTL)" BLACKBOXES=splat_bank SYNTH_THREADS=4 NETLIST=$(SHIMLA_REF_DIR)/1_synth.v \
 	  SYNTH_STAGES=$(SHIMLA_REF_DIR)/synth_stages $(SYNTHESIZE)
+
+$(SHIMLA_REF_FLOW_LEF): $(SHIMLA_REF_PARTITION_LEF)
+	@mkdir -p $(dir $@)
+	sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $< >$@
 
 shimla_ref-floorplan: shimla_ref-synth
 	@$(STAGE) $(shimla_ref_keys)/floorplan.key "$(SHIMLA_REF_DIR)/2_floorplan.odb" \
@@ -120,8 +137,8 @@ shimla_ref-final: shimla_ref-eco
 	@$(STAGE) $(shimla_ref_keys)/final.key "$(SHIMLA_REF_FINAL)/shimla_ref.def $(SHIMLA_REF_FINAL)/shimla_ref.v $(SHIMLA_REF_FINAL)/shimla_ref.spef" \
 	  "$(shimla_ref_keys)/eco.key flow/shimla_ref/final.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
 	  $(shimla_ref_logs)/9_final.log \
-	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/8_eco.odb OUTPUT=$(SHIMLA_REF_FINAL)/shimla_ref.odb CLOCK_TREE_BUILT=1 \
-	  $(ROUTER) flow/shimla_ref/final.tcl
+	  $(shimla_ref_env) $(shimla_ref_real_views) INPUT=$(SHIMLA_REF_DIR)/8_eco.odb \
+	  OUTPUT=$(SHIMLA_REF_FINAL)/shimla_ref.odb CLOCK_TREE_BUILT=1 $(ROUTER) flow/shimla_ref/final.tcl
 	@$(STAGE) $(shimla_ref_keys)/gds.key "$(SHIMLA_REF_FINAL)/shimla_ref.gds" \
 	  "$(shimla_ref_keys)/final.key flow/common/merge_gds.py $(SPLAT_BANK_GDS)" $(shimla_ref_logs)/9_gds.log \
 	  $(MERGE_GDS) -rd def_file=$(SHIMLA_REF_FINAL)/shimla_ref.def -rd out=$(SHIMLA_REF_FINAL)/shimla_ref.gds \

@@ -28,22 +28,21 @@ set hold_uncertainty 0.05
 
 # PORT GROUPS
 # The groups of the partition's constraints, each with its minimum delay, its maximum delay in the functional and
-# in the shift mode, and its pins. The configuration inputs share one budget but are measured in two groups, since
-# the line count's compare inside the partition is the tightest of them. lane_index is left out, since the top ties
-# it; rst_n, scan_en and test_mode carry no budget.
+# in the shift mode, and its pins. lane_index is left out, since the top ties it; rst_n, scan_en and test_mode carry
+# no budget.
 set groups {
-  bank_inputs     input  -0.05 4.0 4.0  {bank_valid* bank_clear* bank_addr* bank_data*}
-  retire_outputs  output -0.10 4.0 4.0  {ret_valid ret_data*}
-  request_outputs output -0.10 1.5 4.0  {req_valid* req_port* req_addr* req_data* req_tag* req_line*}
-  request_ready   input  -0.05 1.5 4.0  {req_ready*}
-  dot_inputs      input   0.05 2.5 4.0  {dot_valid dot_size*}
-  dot_ready       output  0.20 2.5 4.0  {dot_ready}
-  config_control  input   0.0  2.5 4.0  {cfg_valid cfg_write cfg_table* cfg_start cfg_lines*}
-  config_data     input   0.0  2.5 4.0  {cfg_addr* cfg_upper cfg_wdata*}
-  config_outputs  output -0.10 4.0 4.0  {cfg_rvalid cfg_rdata*}
-  row_progress    output  0.0  4.0 4.0  {lane_lines*}
-  scan_inputs     input   0.0  4.0 10.0 {scan_in*}
-  scan_outputs    output -0.15 4.0 10.0 {scan_out*}
+  bank_inputs     input  -0.10 4.0  4.0   {bank_valid* bank_clear* bank_addr* bank_data*}
+  retire_outputs  output -0.10 4.0  4.0   {ret_valid ret_data*}
+  request_outputs output -0.10 4.55 4.55  {req_valid* req_port* req_addr* req_data* req_tag* req_line*}
+  request_ready   input  -0.10 1.5  4.0   {req_ready*}
+  dot_inputs      input   0.05 2.5  4.0   {dot_valid dot_size*}
+  dot_ready       output  0.20 4.6  4.6   {dot_ready}
+  config_control  input  -0.05 3.2  4.0   {cfg_valid cfg_write cfg_table* cfg_start cfg_lines*}
+  config_data     input  -0.10 3.85 4.0   {cfg_addr* cfg_upper cfg_wdata*}
+  config_outputs  output -0.10 4.0  4.0   {cfg_rvalid cfg_rdata*}
+  row_progress    output  0.0  4.4  4.4   {lane_lines*}
+  scan_inputs     input  -0.05 4.35 12.35 {scan_in*}
+  scan_outputs    output -0.15 4.0  10.0  {scan_out*}
 }
 
 # TIMES AT A PIN
