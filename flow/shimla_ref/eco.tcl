@@ -16,14 +16,22 @@ foreach corner [sta::corners] {
   read_spef -corner [$corner name] [corner_spef $spef [$corner name]]
 }
 report_stage 8_eco_before
+
+# SLEW ON THE ROUTED WIRES
+# The routed detours leave small drivers on long nets (run 29: 565 pins over 1.0 ns of slew, a nand4_1 at 1.8 ns
+# on the crossbar path that missed setup in sign-off), so the design repair of each round takes a 1.0 ns limit.
+# Rounds run until setup holds with the repair's margin, which covers the 0.07 ns by which sign-off's extraction
+# read run 30's worst crossbar path slower than this stage's.
+set_max_transition 1.0 [current_design]
+set eco_margin 0.12
 for {set round 1} {$round <= 3} {incr round} {
-  if {[sta::worst_slack -max] >= 0} break
+  if {[sta::worst_slack -max] >= $eco_margin} break
 
   # REPAIR
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0.05
+  repair_timing -setup -setup_margin $eco_margin
   repair_timing -hold -hold_margin 0.05
   detailed_placement
   check_placement -verbose
