@@ -166,14 +166,16 @@ proc clock_root {iterm} {
   return ""
 }
 
-# The register whose scan input a net feeds, past buffers, inverter pairs and delay cells that repairs add.
+# The register whose scan input a net feeds, past buffers, inverter pairs and delay cells that repairs add. The
+# search goes 16 cells deep, since a scan input that taps a functional net can sit ten buffers down its tree (the
+# partition of part_full11).
 proc passes_through {inst} {
   regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
 }
 
 proc next_scan_register {net} {
   set queue [list $net]
-  for {set step 0} {$step < 8 && [llength $queue]} {incr step} {
+  for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
     set next {}
     foreach candidate $queue {
       foreach iterm [$candidate getITerms] {
@@ -249,7 +251,7 @@ proc reaches_port {net inst} {
     return 0
   }
   set queue [list [[$inst findITerm Q] getNet]]
-  for {set step 0} {$step < 8 && [llength $queue]} {incr step} {
+  for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
     set next {}
     foreach candidate $queue {
       if {$candidate eq $net} {
