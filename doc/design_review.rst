@@ -84,34 +84,34 @@ that covers the finding, with its figure and the run's name, or says "open" and 
      - Passes. The partition pins are spread over the whole edge and the channel check passes with no plain strip.
        At a 0.9 mm spine the detailed route ended at 21,705 violations around the channel (run 11), so the spine is
        1.2 mm. With the grant register at the centre (T1, T2) the slot to centre and grant loop paths meet setup in
-       the whole sign-off, +0.063 ns at worst (top_full9, run 27), and the centre to bank path has about 2.3 ns of
-       slack. Global route leaves 171 tracks over on edges that all have free tracks, and the detailed route is clean
-       (runs/shimla_ref_layout.rst, round six)
+       the whole sign-off, +0.047 ns at worst (top_full14, run 31; +0.063 ns on run 27), and the centre to bank path
+       has about 0.3 ns of slack in the flow. Global route leaves 101 tracks over on edges that all have free tracks,
+       and the detailed route is clean (runs/shimla_ref_layout.rst, rounds six and eight)
    * - R7
      - Partition latency is partly wire, the top's padding is gates, and they scale differently, so hold from the
        output registers to the bank port registers fails at the fast corner on about 670 inputs
      - high
      - Padding in the common trunk, balance checked at both corners, minimum delays in the partition port budgets
      - Flat timing with extracted parasitics at both corners, insertion delay and skew at both corners
-     - Partly closed. Flat timing on both levels' extracted parasitics (make flat on run 27) gives hold slack of
-       0.361 ns from the output registers to the bank port registers at the fast corner (1.049 ns at the slow one),
-       and 0.068 ns worst hold over both levels, so the 670 hold misses of the case do not occur. Flat setup passes
-       with 0.054 ns. Insertion delay is 4.701 ns slow and 1.993 ns fast, with skew 0.580 and 0.247 ns over every flop
-       and SRAM clock pin of both levels. The minimum delays of the partition port budgets are derived from the top's
-       placements and hold on run 27, with the trunk's shared clock path credited (runs/splat_bank_budgets.rst). Open: the delay that balances the
-       top's flops to the partitions still sits in the top flops' own subtree. The common trunk that run 27 added lies
-       ahead of every branch and delays both sides alike
+     - Partly closed. Flat timing on both levels' extracted parasitics (make flat on run 31) gives hold slack of
+       0.461 ns from the output registers to the bank port registers at the fast corner (1.291 ns at the slow one),
+       and 0.065 ns worst hold over both levels, so the 670 hold misses of the case do not occur. Flat setup passes
+       with 0.034 ns. Insertion delay is 4.775 ns slow and 2.023 ns fast, with skew 0.680 and 0.251 ns over every flop
+       and SRAM clock pin of both levels. The partition port budgets hold in all four placements at both corners,
+       since the top's flow times the partitions by budget views (runs/splat_bank_budgets.rst). Open: the delay that
+       balances the top's flops to the partitions still sits in the top flops' own subtree. The common trunk that
+       run 27 added lies ahead of every branch and delays both sides alike
    * - R8
      - An early clock on the macros spends half the 0.7 ns skew limit while the read path has 0.3 ns of slack without
        it, and the macro hold figures were too low
      - medium
      - Macros clocked with their registers, delay cells on macro inputs
      - Routed timing of the macro read and input paths at both corners and the skew check
-     - Partly covered. The partition's sign-off passes setup at 0.020 ns slow and hold at 0.040 ns fast with extracted
-       parasitics, macro paths included (runs/splat_bank_budgets.rst, SIGNOFF PASS). Its SRAM clock pins still arrive
-       ahead of the registers' mean, which the plan does not intend: the flat clock check's earliest pin is an SRAM
-       clock pin, and the skew over both levels is 0.580 ns slow and 0.247 ns fast, within the 0.7 ns limit (make flat
-       on run 27)
+     - Partly covered. The partition's sign-off passes setup at 0.099 ns slow and hold at 0.064 ns fast with extracted
+       parasitics, macro paths included (part_full11, SIGNOFF PASS). Its SRAM clock pins still arrive ahead of the
+       registers' mean, which the plan does not intend: the flat clock check's earliest pin is an SRAM clock pin
+       (4.095 ns against the latest sink's 4.775 ns), and the skew over both levels is 0.680 ns slow and 0.251 ns
+       fast, within the 0.7 ns limit (make flat on run 31)
    * - R9
      - An update two cycles behind another to the same word reads at the edge of the older write, where the macro's
        read data is undefined
@@ -132,8 +132,8 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        about 2.0 ns ahead of every branch (run 27). The latest sink arrives at 4.701 ns slow (make flat), and the
        registers' mean at 4.266 ns in sign-off (top_full9), about 0.83 ns short of the neighbours, against 2.75 ns
        before. The flat check now also times both streams from a 5.1 ns neighbour clock (make flat-neighbour). On run
-       27 the outputs meet with 1.280 ns and the inputs miss by 0.373 ns on 50 endpoints behind ``ref_ready``, the
-       worst at the output FIFO's clock gates, which stands in signoff/pending. The neighbours' budgets in the flow's
+       31 the outputs meet with 0.865 ns and the inputs miss by 0.364 ns on 50 endpoints behind ``ref_ready`` (0.373
+       ns on run 27), the worst at the output FIFO's clock gates, which stands in signoff/pending. The neighbours' budgets in the flow's
        setup repair did not move it (runs/shimla_ref_layout.rst, round seven). Open: that miss, which needs a
        register stage on ``ref_ready``, and the outputs' hold against the neighbours, which no check times, because
        no fast-corner figure is given for them

@@ -635,10 +635,9 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every budget counts from the mean clock arrival at the partition's own registers, so the partition's constraints give
-the outside clock a source latency equal to the partition's internal insertion delay. The maximum delays are the first
-set, planned before any layout. The minimum delays are derived from the top's four placements, because hold across the
-partition edge at the fast corner follows from the balance of the two trees. One set serves all four instances and
-both modes.
+the outside clock a source latency equal to the partition's internal insertion delay. The budgets are derived from
+the top's four placements, because hold across the partition edge at the fast corner follows from the balance of the
+two trees and the longest top-side delays from the spine's layout. One set serves all four instances and both modes.
 
 We measure the top-side delay of every pin of each group on the top's placed and globally routed database, with the
 partition's timing views, in one session a corner and mode (``flow/splat_bank/port_budgets.sh``).
@@ -649,122 +648,132 @@ partition's timing views, in one session a corner and mode (``flow/splat_bank/po
   latency and its setup or hold time, read as the required time at the pin.
 
 Each figure is then expressed as the external delay that it makes in the partition's frame, whose zero is the
-clock's arrival at the partition's clock pin plus the partition's mean register arrival (1.2325 ns at the slow corner
-and 0.5288 ns at the fast one on the current partition layout). The top's clock uncertainty is taken out, because the
+clock's arrival at the partition's clock pin plus the partition's mean register arrival (1.3805 ns at the slow corner
+and 0.5997 ns at the fast one on part_full11's layout). The top's clock uncertainty is taken out, because the
 partition's constraints add their own. The partition's clock pin is taken early or late, whichever makes the figure
 worse, and the early-late spread of the clock path that every pair shares, the top's trunk up to the tree's first
 branch, is credited back (0.236 ns slow, 0.103 ns fast on run 27). A pair whose clock paths share more than the
 trunk keeps the rest of that pessimism.
 
-Each minimum delay is the group's shortest top-side delay over the four placements of three of the top's layouts
-(budgets 1 to 3, measured while the top changed, all with one partition layout), both corners and both modes, less a margin of 0.10 ns, rounded down to a multiple of 0.05 ns.
-Every shortest delay falls at the fast corner, and the two modes differ by at most 1 ps. The margin covers the move of
-a group's shortest delay from one layout to the next (up to 0.09 ns), the difference between the global route's wire
-estimate and extracted wires at minimum RC, and the top's clock tree after detailed routing. A minimum above zero
-asks the top to keep its shortest path to or from that group at least that long, so the top adds the hold buffers
-that it needs. The maximum delays are the first set, planned before any layout.
+The set in the constraints (budgets 5) comes from run 27, the first top with the common clock trunk. Each minimum is
+the group's shortest top-side delay over the four placements, both corners and both modes, less 0.10 ns, rounded
+down to a multiple of 0.05 ns, or the earlier figure from budgets 1 to 3 where that is lower. Every shortest delay
+falls at the fast corner. Each maximum that run 27 exceeded is its longest top-side delay at the slow corner plus
+0.20 ns, rounded up to 0.05 ns. The others keep the first set, planned before any layout. The configuration inputs
+have two groups, because the line count's compare inside the partition cannot take the address's budget.
 
-.. list-table:: Partition port budgets and the top-side delays of run 27 (ns)
+.. list-table:: Partition port budgets, and the top-side delays of run 27 and run 31 (ns)
    :header-rows: 1
-   :widths: 20 22 8 7 16 27
+   :widths: 20 22 10 7 14 14 13
 
    * - group
      - ports
      - max
      - min
-     - shortest of four, fast
-     - longest of four, slow
+     - shortest, fast, run 27
+     - longest, slow, run 27
+     - longest, slow, run 31
    * - bank operations
      - ``bank_*`` in
      - 4.0
-     - -0.05
+     - -0.10
      - 0.001
      - 1.997
+     - 3.481
    * - retire read data
      - ``ret_*`` out
      - 4.0
      - -0.10
      - 0.267
      - 1.599
+     - 2.012
    * - request paths
      - ``req_*`` out
-     - 1.5
+     - 4.55
      - -0.10
      - 0.171
      - 4.349
+     - 4.013
    * - request ready
      - ``req_ready`` in
      - 1.5
-     - -0.05
+     - -0.10
      - 0.032
      - 0.895
+     - 1.015
    * - dot stream
      - ``dot_valid``, ``dot_size`` in
      - 2.5
      - 0.05
      - 0.248
      - 2.099
+     - 2.228
    * - dot ready
      - ``dot_ready`` out
-     - 2.5
+     - 4.6
      - 0.20
      - 0.615
      - 4.378
-   * - configuration bus
-     - ``cfg_*`` in
-     - 2.5
-     - 0.0
-     - 0.032 (address and data), 0.080 (control)
-     - 3.630 (address and data), 2.995 (control)
+     - 3.800
+   * - configuration control
+     - ``cfg_valid``, ``cfg_write``, ``cfg_table``, ``cfg_start``, ``cfg_lines`` in
+     - 3.2
+     - -0.05
+     - 0.080
+     - 2.995
+     - 2.822
+   * - configuration address and data
+     - ``cfg_addr``, ``cfg_upper``, ``cfg_wdata`` in
+     - 3.85
+     - -0.10
+     - 0.032
+     - 3.630
+     - 3.647
    * - configuration read data
      - ``cfg_rvalid``, ``cfg_rdata`` out
      - 4.0
      - -0.10
      - 0.223
      - 3.289
+     - 3.519
    * - row progress
      - ``lane_lines`` out
-     - 4.0
+     - 4.4
      - 0.0
      - 0.539
      - 4.187
+     - 3.981
    * - scan inputs
      - ``scan_in`` in
-     - 4.0, shift 10.0
-     - 0.0
+     - 4.35, shift 12.35
+     - -0.05
      - 0.073
      - 4.128, shift 12.128
+     - 3.842
    * - scan outputs
      - ``scan_out`` out
      - 4.0, shift 10.0
      - -0.15
      - 0.187
      - 1.284
+     - 2.090
 
-In shift every functional port keeps a maximum of 4.0 ns. ``lane_index`` is tied by the top and keeps a minimum of 0.
-``rst_n`` enters the partition's reset synchronizer and is not timed as data. ``test_mode`` and ``scan_en`` are
-constant in functional mode and timed at 40 ns in shift.
+In shift every functional port keeps a maximum of 4.0 ns, or its functional maximum where that is longer.
+``lane_index`` is tied by the top and keeps a minimum of 0. ``rst_n`` enters the partition's reset synchronizer and is
+not timed as data. ``test_mode`` and ``scan_en`` are constant in functional mode and timed at 40 ns in shift.
 
-Every minimum holds on run 27. The maximum delays miss there on the request paths, ``dot_ready``, the configuration
-inputs, the row progress and the scan inputs:
+The request paths take 4.55 ns because ``req_valid`` and ``req_tag`` feed the slot's age and grant logic in the cycle in
+which they arrive when the slot is empty, and the partition's own path to these pins fits in the rest. The
+configuration bus changes only while the renderer is stopped, but it is timed as a one-cycle path. The scan inputs
+carry the top's own ``scan_in`` budget and about 2.7 ns of wire.
 
-* Request paths. ``req_valid`` and ``req_tag`` reach 4.35 ns, because they feed the slot's age and grant logic in the
-  cycle in which they arrive when the slot is empty. The 1.5 ns budget was planned for a register-to-register path
-  from C0 to C1 and does not fit that pass-through.
-* Configuration bus. The bus runs from the APB block at the spine's south end to the north partitions. It changes
-  only while the renderer is stopped, but it is timed as a one-cycle path.
-* ``dot_ready`` from the dot input unit south of the crossbar to ``u_part1`` (4.38 ns against 2.5), and
-  ``lane_lines`` pins of ``u_part2`` (4.19 ns against 4.0).
-* Scan inputs. The chains enter the partitions straight from the top's ``scan_in`` ports, whose own budget (2.0 ns in
-  functional mode and 10.0 ns in shift) and wire exceed the partition's budgets.
-
-A set raised to hold on run 27 (budgets 5) was met by the rebuilt partition, whose whole sign-off passed, but the top
-rebuilt on that partition moved its top-side delays by up to 1.3 ns and missed seven maxima again, on unchanged
-groups too (runs/splat_bank_budgets.rst). The top is placed and repaired with the partition's real timing views, so
-nothing holds its side of a crossing path to the budget, and the top's placement swings between runs. A set of
-maximum delays that holds in all four placements therefore needs budget views of the partition in the top's flow,
-with the real views kept for sign-off. Until then the committed set holds for the minimum delays alone, and the top's
-crossing paths are judged whole in sign-off and in flat timing.
+A set taken from one top layout does not hold on the next by itself, since the top's side of a crossing path moves
+freely within the whole path's slack. The top's flow therefore times the partitions by budget views: the partition's
+timing view with the clock arcs of every budgeted pin set from these budgets and the partition's mean clock arrival
+(``flow/splat_bank/budget_views.py``). Its repair then holds the top's side to the budget, while its final stage and
+sign-off read the real views. On run 31 every budget holds at both corners and in both modes
+(``flow/splat_bank/port_budgets.sh`` on its global route), and the partition built with them passes its whole
+sign-off (part_full11). The records are in runs/splat_bank_budgets.rst.
 
 Throughput
 ----------

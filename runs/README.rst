@@ -182,7 +182,7 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 1,371,434 um2 top cells, 3403 x 2691 um die
    * - splat_bank part_full10
      - splat_bank
-     - routed, whole sign-off, PASS, on port budgets 5 (taken back)
+     - routed, whole sign-off, PASS, on port budgets 5
      - +0.099
      - 0
      - +0.064
@@ -191,13 +191,49 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 291,210 um2 cells, 1,090.56 x 1,319.22 um die
    * - shimla_ref run 28
      - shimla_ref
-     - routed, routed repair, final GDS, on part_full10's partition (taken back)
+     - routed, routed repair, final GDS, on part_full10's partition with its real views in the flow
      - +0.028 (flow)
      - 0
      - +0.063 (flow)
      - 552
      - (0)
      - top-side delays up to 1.3 ns longer than on run 27 (splat_bank_budgets.rst, budgets 6)
+   * - shimla_ref run 29
+     - shimla_ref
+     - routed, routed repair, final GDS, budget views in the flow, sign-off FAIL (slack, antenna)
+     - -0.043 (sign-off)
+     - -0.198
+     - +0.063
+     - 101
+     - (0)
+     - every port budget holds; one antenna ratio at a partition input (shimla_ref_layout.rst, round eight)
+   * - splat_bank part_full11
+     - splat_bank
+     - routed, whole sign-off, PASS (part_full10's layout again)
+     - +0.099
+     - 0
+     - +0.064
+     - 0
+     - 0 (0)
+     - 291,210 um2 cells, 1,090.56 x 1,319.22 um die
+   * - shimla_ref run 30
+     - shimla_ref
+     - routed, ECO, final GDS, the abstract's gates on every layer
+     - -0.030 (sign-off)
+     - -0.045
+     - +0.063
+     - 101
+     - (0)
+     - antenna passes in sign-off; 3 nets stay over the router's stricter count
+   * - shimla_ref run 31
+     - shimla_ref
+     - routed, ECO with slew limit and 0.12 ns margin, final GDS, whole sign-off (top_full14)
+     - +0.047 (sign-off)
+     - 0
+     - +0.063
+     - 101
+     - TOPFULL14_DRC
+     - TOPFULL14_AREA
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna

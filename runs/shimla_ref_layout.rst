@@ -709,3 +709,68 @@ The repair resized 28,000 cells and buffered the spine, found no state better th
 restored it. The miss comes from the distance and the depth of one cycle of logic from the pin, together with the
 gates' early clock, and sizing cannot take 0.4 ns out of it. It closes with a register stage on ``ref_ready`` near
 the east pins, which is an RTL change after the freeze, so the miss stays in ``signoff/pending``.
+
+Round eight: budget views, gates at the partition pins and the ECO's margin
+---------------------------------------------------------------------------
+
+The partition's port budgets did not hold on the top, because the top's flow timed the partitions by their real
+views and left its own side of each crossing path free (runs/splat_bank_budgets.rst). Run 29 timed them by budget
+views instead, on the partition of part_full10 (budgets 5). Every budget then held on its global route, and the
+overflow fell from 171 to 101 tracks. Its final stage read +0.014 ns of setup on the real views, but sign-off showed
+two faults.
+
+Antenna at a partition input. Sign-off failed one net::
+
+    fail nets: 1 nets break an antenna rule: net70615 on Metal3 at u_part3/req_ready[5] (ratio 208.34, at most 200.00)
+
+The partition's abstract gives each input's gate area with the layer at which the partition's own wiring reaches the
+gate (``ANTENNAGATEAREA 0.1092 LAYER Metal5`` for this pin). The new partition reaches 125 of its 251 gates on Metal4
+and 59 on Metal5, where run 27's reached 215 on Metal3. The router's check counts no gate below that layer and found
+no violation, while sign-off counts the gate on Metal3 as well. A check of run 29's final layout with a copy of the
+abstract whose gate areas carry no layer found 39 nets over the limit, among them net70615. The top's flow now reads
+such a copy (``build/shimla_ref/splat_bank_gates.lef``), so its antenna repair works to the stricter count. Run 30's
+global route found 137 violations and placed diodes on them. Three nets into ``bank_data`` pins stay over the
+router's count (329 to 483 against 200), nearly all from the partition's own Metal3 (up to 52 um2 against a 0.109 um2
+gate, which it reaches on Metal4 or Metal5), and the repair finds no row for a diode beside those pins. Sign-off's
+antenna check passes all three, and ``signoff/pending`` lists them under ``shimla_ref-eco-antenna``.
+
+Setup in sign-off. Run 29 missed by 0.043 ns on 9 crossbar endpoints, and run 30 by 0.030 ns on 4, while the flow's
+last stage read +0.014 and +0.038 ns on the same layouts, so sign-off's extraction reads these paths up to 0.07 ns
+slower. Run 29's worst path had a ``nand4_1`` driving 101 fF at 1.81 ns of slew into the output stage, and its
+routed top had 565 pins over 1.0 ns of slew (235 behind the repair's remapped gates, 50 behind slew buffers, 40
+behind rebuffers). The placement stage limits slew to 0.5 ns, but the routed detours come after it. The ECO stage now
+repairs the design to a 1.0 ns slew limit in each round and runs its rounds until setup holds with 0.12 ns:
+
+.. list-table:: ECO stage on the same routed layout (setup at the slow corner, ns)
+   :header-rows: 1
+
+   * - 
+     - run 30 (margin 0.05, rounds until 0)
+     - run 31 (1.0 ns slew, margin 0.12)
+   * - before the ECO
+     - -0.194
+     - -0.194
+   * - round 1
+     - +0.045
+     - +0.106
+   * - round 2
+     - +0.036
+     - +0.094
+   * - round 3
+     - +0.038
+     - +0.121
+   * - sign-off (top_b30_check, top_b31_check)
+     - -0.030, 4 endpoints
+     - +0.047
+   * - flat timing (make flat)
+     - +0.034
+     - +0.034
+
+Run 31 keeps run 29's placement and clock tree. Flat timing on both levels' extraction gives +0.034 ns of setup and
++0.065 ns of hold, 4.775 ns of insertion delay and 0.680 ns of skew at the slow corner (2.023 and 0.251 ns at the fast
+one), against 4.701 and 0.580 ns on run 27. The skew is 20 ps inside its limit. The stream inputs still miss against
+the neighbours' clock by 0.364 ns on 50 endpoints (round seven). The whole sign-off of run 31 is top_full14.
+
+Not run: the whole sign-off of run 29 was stopped once run 30 was under way, after its routing, IR and timing checks
+and before its mutants and DRC. A run of the kit's extra DRC rules on run 27's GDS was stopped unfinished when run 29
+replaced it.

@@ -551,15 +551,97 @@ on groups whose budgets had not changed as well as on the new ones:
      - 4.649
      - 4.35
 
-The cause is in the top's flow, not in the partition. The top is placed, repaired and signed off with the partition's
-real timing views, so a path across the partition edge is judged whole, and nothing holds the top's share of it to
-the budget. The top's side of each such path moves freely within the whole path's slack, and the placement of the
-spine swings from one run to the next (README, open items). A set taken from one top layout therefore does not hold
-on the next, whatever margin it carries, and three rounds of measuring (budgets 1 to 3, then 4, now 5 and 6) have
-shown the same. The fix is to give the top's flow budget views of the partition, Liberty whose arcs are set by the
-budgets (input setup and hold from the maximum and minimum delays, output delays from the same), so that the top's
-repair holds its own side, while sign-off keeps the real views. That is not in this change.
+The cause is in the top's flow, not in the partition. The top was placed, repaired and signed off with the
+partition's real timing views, so a path across the partition edge was judged whole, and nothing held the top's share
+of it to the budget. The top's side of each such path moved freely within the whole path's slack, and the placement
+of the spine swings from one run to the next. A set taken from one top layout therefore did not hold on the next,
+whatever margin it carried, which budgets 1 to 6 all showed.
 
-We took the change back, so the committed constraints keep the earlier set and run 27 stays the top's final layout.
-Budgets 5 and the logs of part_full10 and run 28 were kept outside the repository. The measurement's credit and its
-split groups stay.
+Budget views in the top's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow now times the partitions by budget views (``flow/splat_bank/budget_views.py``, run by the partition's
+make after its timing views). Each is the partition's timing view of one corner with the clock arcs of every
+budgeted pin replaced by constants from the partition's constraints and its mean clock arrival at that corner
+(1.3805 ns slow, 0.5997 ns fast on part_full11's layout):
+
+* input setup: period - 0.2 - mean - maximum, so the top's data must reach the pin within the maximum budget;
+* input hold: mean + minimum - 0.05, so it must not arrive before the minimum;
+* output clock-to-pin, late: (mean + period - 0.2 - maximum) / 1.05, and early: (mean - minimum) / 0.95, so the top
+  gets exactly its budget after the late derate and no more than its minimum allows after the early one.
+
+Loads, transitions and the clock pin's own arcs are kept. The final stage and sign-off read the real views. The
+generator stops on a budget line that it cannot read, and on a pin with only one bound; both were seen on copies of
+the constraints with ``-add_delay`` appended to a line and with the ``lane_lines`` maximum taken out.
+
+Run 29 is the top built this way on part_full10's partition. Every budget holds, at both corners and in both modes
+(build/port_budgets8, and the same figures on run 31 in build/port_budgets9):
+
+::
+
+   PORT BUDGETS PASS slow func
+   PORT BUDGETS PASS slow shift
+   PORT BUDGETS PASS fast func
+   PORT BUDGETS PASS fast shift
+
+The global route ended with 101 tracks over on 98 edges, against 171 on 139 for run 27, and +0.063 ns of setup on
+the budget views. Runs 30 and 31 keep run 29's placement, and their global route differs only by the diodes of the
+antenna repair, and they mend two faults that run 29's sign-off showed (runs/shimla_ref_layout.rst, round eight): an antenna ratio at a
+partition input and a crossbar path 0.043 ns short of setup. Run 31's whole sign-off is top_full14.
+
+.. list-table:: Longest top-side delay at the slow corner, worst of four placements (ns)
+   :header-rows: 1
+
+   * - group
+     - run 27
+     - run 28
+     - runs 29 to 31
+     - budget
+   * - bank operations
+     - 1.997
+     - 2.911
+     - 3.481
+     - 4.0
+   * - request paths
+     - 4.349
+     - 4.789
+     - 4.013
+     - 4.55
+   * - dot stream
+     - 2.099
+     - 3.425
+     - 2.228
+     - 2.5
+   * - dot ready
+     - 4.378
+     - 4.174
+     - 2.228READY
+     - 4.6
+   * - configuration control
+     - 2.995
+     - 3.776
+     - 2.822
+     - 3.2
+   * - configuration address and data
+     - 3.630
+     - 4.348
+     - 3.647
+     - 3.85
+   * - configuration read data
+     - 3.289
+     - 4.445
+     - 3.519
+     - 4.0
+   * - row progress
+     - 4.187
+     - 4.860
+     - 3.981
+     - 4.4
+   * - scan inputs
+     - 4.128
+     - 4.649
+     - 3.842
+     - 4.35
+
+Left unchecked: the budgets are measured on the global route, before the detailed route and the ECO stage, whose
+repairs work on the same budget views; the measurement does not run on the routed database.
