@@ -232,8 +232,8 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 0
      - +0.063
      - 101
-     - TOPFULL14_DRC
-     - TOPFULL14_AREA
+     - (0); kit deck in top_full15
+     - 7,080,447 um2 in the flow with the partitions, 3403 x 2691 um die
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna

@@ -26,6 +26,10 @@ fails if the kit's deck no longer has the lines that it edits.
      - not run here (sign-off's antenna check passes, top_full10)
      - 0 violations (``ANTENNA STRICT PASS: no violation``)
      - 5,973 s on one core
+   * - run 31, top GDS of the flow at 4b4601e (make antenna-strict at 3dc5b2a)
+     - not run here (sign-off's antenna check passes, top_full14)
+     - 0 violations (``ANTENNA STRICT PASS: no violation``)
+     - 4,248 s on one core
 
 ``make antenna-strict-fault`` repeats the planted fault and fails unless the strict copy reports it. The check runs
 in ``make signoff`` and not in CI, for its time. It was not run on the partition's GDS, whose nets all have their

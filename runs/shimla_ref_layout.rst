@@ -773,4 +773,8 @@ the neighbours' clock by 0.364 ns on 50 endpoints (round seven). The whole sign-
 
 Not run: the whole sign-off of run 29 was stopped once run 30 was under way, after its routing, IR and timing checks
 and before its mutants and DRC. A run of the kit's extra DRC rules on run 27's GDS was stopped unfinished when run 29
-replaced it.
+replaced it. The first whole sign-off of run 31 (top_full14) passed its first 25 checks, slack and antenna among
+them, and then ran out of memory: a run of the extra DRC rules on run 31's GDS (four KLayout decks of 6 to 14 GB
+each) and the strict antenna check ran beside it, and the kernel ended the sign-off while its DRC and LVS ran, and
+one deck of the extra rules too. Both were stopped, and the whole sign-off ran again alone (top_full15). The extra
+rules have not run to the end on any of the top's layouts.
