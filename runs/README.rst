@@ -227,13 +227,13 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - antenna passes in sign-off; 3 nets stay over the router's stricter count
    * - shimla_ref run 31
      - shimla_ref
-     - routed, ECO with slew limit and 0.12 ns margin, final GDS, whole sign-off (top_full14)
+     - routed, ECO with slew limit and 0.12 ns margin, final GDS, whole sign-off FAIL on drc, lvs, levels, record and OPEN on mutants (top_full15)
      - +0.047 (sign-off)
      - 0
      - +0.063
      - 101
-     - (0); kit deck in top_full15
-     - 7,080,447 um2 in the flow with the partitions, 3403 x 2691 um die
+     - 12,288 inside the partition's SRAM pins, not black-boxed (0)
+     - 1,325,693 um2 top cells, 3403 x 2691 um die
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna

@@ -778,3 +778,17 @@ them, and then ran out of memory: a run of the extra DRC rules on run 31's GDS (
 each) and the strict antenna check ran beside it, and the kernel ended the sign-off while its DRC and LVS ran, and
 one deck of the extra rules too. Both were stopped, and the whole sign-off ran again alone (top_full15). The extra
 rules have not run to the end on any of the top's layouts.
+
+top_full15 passed setup (+0.047 ns), hold (+0.063 ns), antenna, IR, coverage, equivalence and gate simulation, and
+caught the same 24 of 30 mutants. It failed four checks for one cause::
+
+    FAIL  drc     fail rule/metal1_pin_Offgrid: 12288 of '3.1 metal1_pin_Offgrid ...' at (3367.81, 2587.28) in shimla_ref
+    ERROR lvs     inside/splat_bank error nothing shows that this macro is clean
+    FAIL  levels  fail splat_bank: no run of its own has judged this GDS
+    FAIL  record  fail power_mw: 68.974, recorded as 223.63; fail cell_area_um2: 1.3257e+06, recorded as 1.3714e+06
+
+The build folder was moved between part_full11 and the top's rebuild. The stage keys hold the files' paths, so the
+partition was built again, identical but for the dates in its GDS, and no partition run had judged that file. DRC
+then looked inside the partition, at its SRAMs' pins, LVS could not take it as clean, and power left the four
+partitions out. The cell area is a real change of run 31 (3.3% fewer top cells than run 27) and needs a new
+record. A partition sign-off of the current GDS (part_full12) was started at this landing.
