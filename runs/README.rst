@@ -227,12 +227,12 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - antenna passes in sign-off; 3 nets stay over the router's stricter count
    * - shimla_ref run 31
      - shimla_ref
-     - routed, ECO with slew limit and 0.12 ns margin, final GDS, whole sign-off FAIL on drc, lvs, levels, record and OPEN on mutants (top_full15)
+     - routed, ECO with slew limit and 0.12 ns margin, final GDS, whole sign-off OPEN on mutants once part_full12 judged the partition GDS (top_full15, top_check31)
      - +0.047 (sign-off)
      - 0
      - +0.063
      - 101
-     - 12,288 inside the partition's SRAM pins, not black-boxed (0)
+     - 0 (0)
      - 1,325,693 um2 top cells, 3403 x 2691 um die
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.

@@ -791,4 +791,7 @@ The build folder was moved between part_full11 and the top's rebuild. The stage 
 partition was built again, identical but for the dates in its GDS, and no partition run had judged that file. DRC
 then looked inside the partition, at its SRAMs' pins, LVS could not take it as clean, and power left the four
 partitions out. The cell area is a real change of run 31 (3.3% fewer top cells than run 27) and needs a new
-record. A partition sign-off of the current GDS (part_full12) was started at this landing.
+record. A partition sign-off of the current GDS (part_full12) gave SIGNOFF PASS, and the four checks run again on
+run 31 (top_check31) passed DRC, LVS and levels, with power at 223.51 mW against the recorded 223.63. The record
+failed on the cell area alone, which a ``--only placement,record --record`` run then wrote to runs/signoff.csv
+(1.3257e6 um2).

@@ -6,9 +6,9 @@ shimla_ref,bench_one_lane_beats_per_kcycle,491
 shimla_ref,bench_one_lane_peak_beats_per_kcycle,500
 shimla_ref,bench_window_end_ns,799085
 shimla_ref,bench_window_start_ns,685046
-shimla_ref,cell_area_um2,1.37143e+06
-shimla_ref,core_area_um2,9.05383e+06
-shimla_ref,die_area_um2,9.15924e+06
+shimla_ref,cell_area_um2,1.32569e+06
+shimla_ref,core_area_um2,9.04869e+06
+shimla_ref,die_area_um2,9.15407e+06
 shimla_ref,excepted_endpoints,4698
 shimla_ref,exceptions,22
 shimla_ref,hold_slack_ns,0.068348
