@@ -216,6 +216,15 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 0
      - 0 (0)
      - 291,210 um2 cells, 1,090.56 x 1,319.22 um die
+   * - splat_bank part_full12
+     - splat_bank
+     - routed, whole sign-off, PASS on the GDS that run 31 reads
+     - +0.099
+     - 0
+     - +0.064
+     - 0
+     - 0 (0)
+     - the layout of part_full11, its GDS written again
    * - shimla_ref run 30
      - shimla_ref
      - routed, ECO, final GDS, the abstract's gates on every layer
