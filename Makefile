@@ -177,6 +177,14 @@ ci:
 signoff:
 	bash tests/signoff.sh
 
+# HAND-OFF
+# Both levels' layouts, abstracts, timing views, netlists, parasitics and constraints, the partition budgets and
+# the flat timing reports, with a manifest of their checksums and the state of each check. The flat timing and the
+# budget measurement are run beforehand (make -k flat, flow/splat_bank/port_budgets.sh), since both can fail.
+.PHONY: handoff
+handoff: splat_bank shimla_ref-views
+	BUILD=$(BUILD) bash flow/common/handoff.sh
+
 # STRICT ANTENNA CHECK
 # The top's GDS against the kit's antenna deck with diode credit only from the layer that joins the diode
 # (flow/common/antenna_strict.py), since a partition's abstract shows the router no driver at its edge. It takes

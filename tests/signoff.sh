@@ -40,7 +40,11 @@ step equivalence make equiv equiv-fault
 step scan-shift make scan-splat_bank scan-shimla_ref scan-fault
 step floorplan make check shimla_ref-channel
 step flat make -k flat flat-faults
+step budgets bash flow/splat_bank/port_budgets.sh
 step antenna make antenna-strict antenna-strict-fault
+
+# HAND-OFF
+step handoff make handoff
 
 echo
 for name in "${failures[@]}"; do

@@ -145,5 +145,30 @@ shimla_ref-final: shimla_ref-eco
 	  -rd map_file=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(SC_LEF) $(SHIMLA_REF_PARTITION_LEF)" \
 	  -rd gds="$(SC_GDS) $(SPLAT_BANK_GDS)" -rd blocks=splat_bank
 
+# Views for chip integration from the final layout: the abstract, and one timing view a corner, each in a session
+# of its own. The abstract's gate areas hold on every layer, as the flow's copy of the partition's does.
+SHIMLA_REF_VIEWS := $(SHIMLA_REF_DIR)/views
+.PHONY: shimla_ref-views
+shimla_ref-views: shimla_ref-final
+	@for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libraries="$(filter %stdcell_slow_1p08V_125C.lib,$(SLOW_LIB_FILES)) $(SPLAT_BANK_LIB_SLOW)" ;; \
+	    typ) libraries="$(filter %stdcell_typ_1p20V_25C.lib,$(TYP_LIB_FILES)) $(SPLAT_BANK_LIB_TYP)" ;; \
+	    fast) libraries="$(filter %stdcell_fast_1p32V_m40C.lib,$(FAST_LIB_FILES)) $(SPLAT_BANK_LIB_FAST)" ;; \
+	  esac; \
+	  outputs=$(SHIMLA_REF_VIEWS)/shimla_ref_$$corner.lib; abstract=; \
+	  if [ $$corner = slow ]; then \
+	    abstract=ABSTRACT_LEF=$(SHIMLA_REF_VIEWS)/shimla_ref_written.lef; outputs="$$outputs $(SHIMLA_REF_VIEWS)/shimla_ref_written.lef"; \
+	  fi; \
+	  $(STAGE) $(shimla_ref_keys)/views_$$corner.key "$$outputs" \
+	    "$(shimla_ref_keys)/final.key flow/shimla_ref/views.tcl flow/common/report.tcl $(SHIMLA_REF_SDC) $$libraries" \
+	    $(shimla_ref_logs)/10_views_$$corner.log \
+	    env CORNER=$$corner LIB_FILES="$$libraries" $$abstract INPUT=$(SHIMLA_REF_FINAL)/shimla_ref.odb \
+	    SPEF=$(SHIMLA_REF_FINAL)/shimla_ref.spef SDC_FILE=$(SHIMLA_REF_SDC) VIEWS_DIR=$(SHIMLA_REF_VIEWS) WIRE_CORNERS=1 \
+	    $(ROUTER) flow/shimla_ref/views.tcl || exit 1; \
+	done
+	@sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $(SHIMLA_REF_VIEWS)/shimla_ref_written.lef \
+	  >$(SHIMLA_REF_VIEWS)/shimla_ref.lef
+
 clean-shimla_ref:
 	rm -rf $(SHIMLA_REF_DIR)
