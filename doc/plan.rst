@@ -232,8 +232,8 @@ leaves 72 to 131 tracks over, none short of tracks, and the detailed route ends 
      - run
    * - partition die
      - near 1.2 x 1.45 mm
-     - 1,091.52 x 1,319.22 um
-     - partition floorplan at 62% utilization (splat_bank_budgets)
+     - 1,091.52 x 1,319.22 um, and 1,090.56 um wide from part_full10 on
+     - partition floorplan at 62% utilization (splat_bank_budgets, part_full12)
    * - partition core
      -
      - 1,071.36 x 1,296.54 um
@@ -248,8 +248,8 @@ leaves 72 to 131 tracks over, none short of tracks, and the detailed route ends 
      - top floorplan stage
    * - top die
      - 2.89 x 2.94 mm
-     - 3,403.20 x 2,691.36 um, 26% wider than tall
-     - run 14
+     - 3,403.20 x 2,691.36 um, 26% wider than tall, and 3,401.28 um wide from run 28 on
+     - run 14, run 31
    * - top core
      -
      - 3,383.04 x 2,676.24 um

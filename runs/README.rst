@@ -242,7 +242,7 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - +0.063
      - 101
      - 0 (0)
-     - 1,325,693 um2 top cells, 3403 x 2691 um die
+     - 1,325,693 um2 top cells, 3401 x 2691 um die (the partition is 0.96 um narrower from part_full10 on)
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna
