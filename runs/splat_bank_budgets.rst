@@ -570,7 +570,10 @@ budgeted pin replaced by constants from the partition's constraints and its mean
 * output clock-to-pin, late: (mean + period - 0.2 - maximum) / 1.05, and early: (mean - minimum) / 0.95, so the top
   gets exactly its budget after the late derate and no more than its minimum allows after the early one.
 
-Loads, transitions and the clock pin's own arcs are kept. The final stage and sign-off read the real views. The
+Loads, transitions and the clock pin's own arcs are kept. The final stage and sign-off read the real views. Each
+corner's real view is written in a session with that corner alone, because with several corners loaded the fast
+view takes the slow corner's clock-to-output and hides hold misses at the top. In the views of part_full12's layout
+the clock-to-output of ``cfg_rvalid`` at the smallest load is 0.808 ns fast, 1.195 ns typical and 1.881 ns slow. The
 generator stops on a budget line that it cannot read, and on a pin with only one bound; both were seen on copies of
 the constraints with ``-add_delay`` appended to a line and with the ``lane_lines`` maximum taken out.
 
