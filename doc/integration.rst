@@ -2,9 +2,8 @@ Shimla-REF integration notes
 ============================
 
 Shimla-REF goes into the chip as one hard block, ``shimla_ref``, of 3,401.28 x 2,691.36 um. Its GDS holds the four
-``splat_bank`` partitions and all 28 SRAMs, so the chip places one macro and sees none of the partitions. These
-notes cover what the chip needs around it: the views, the pins, power, clocks and resets, test, and what is still
-open. Port and register behaviour is in doc/interface.rst.
+``splat_bank`` partitions and all 28 SRAMs, so the chip places one macro and sees none of the partitions. Port and
+register behaviour is given in doc/interface.rst.
 
 The block is not signed off. The partition gives SIGNOFF PASS, while the top stands open on its mutant score and
 the stream inputs miss their setup against the neighbours' clock by 0.364 ns in flat timing (run 31). The README and
