@@ -185,6 +185,17 @@ signoff:
 handoff: splat_bank shimla_ref-views
 	BUILD=$(BUILD) bash flow/common/handoff.sh
 
+# KIT'S EXTRA DRC RULES ON THE TOP
+# The top's sign-off leaves the kit's extra rules out, since they take about two and a half hours on this die. This
+# runs them on the top's GDS with a copy of its configuration that turns them on. One of their decks takes up to
+# 14 GB, so they must not run beside a whole sign-off of the top.
+.PHONY: shimla_ref-drc-extra
+shimla_ref-drc-extra:
+	@mkdir -p $(BUILD)/extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/shimla_ref.toml >$(BUILD)/extra/shimla_ref_extra.toml
+	@! cmp -s signoff/shimla_ref.toml $(BUILD)/extra/shimla_ref_extra.toml
+	signoff run $(BUILD)/extra/shimla_ref_extra.toml --only drc -j 2 --out $(BUILD)/signoff/shimla_ref_drc_extra
+
 # STRICT ANTENNA CHECK
 # The top's GDS against the kit's antenna deck with diode credit only from the layer that joins the diode
 # (flow/common/antenna_strict.py), since a partition's abstract shows the router no driver at its edge. It takes

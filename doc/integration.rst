@@ -7,7 +7,8 @@ register behaviour is given in doc/interface.rst.
 
 The block is not signed off. The partition gives SIGNOFF PASS, while the top stands open on its mutant score and
 the stream inputs miss their setup against the neighbours' clock by 0.364 ns in flat timing (run 31). The README and
-``signoff/pending`` hold the figures.
+``signoff/pending`` hold the figures. The kit's extra DRC rules, which the top's sign-off leaves out, pass on the
+top's GDS in a run of their own (top_drc_extra32, run 31).
 
 Views
 -----
@@ -124,6 +125,4 @@ Open items
 
 * Top sign-off: the mutant score (24 of 30 against 26) stands open; every other check passes on run 31.
 * The stream inputs against the 5.1 ns neighbour clock, as above.
-* The kit's extra DRC rules have not yet run to the end on the top's GDS. The partition passes them in its own
-  sign-off.
 * The IR figures were fed at the block's pins, not at the chip's bumps or pads.

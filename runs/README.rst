@@ -246,5 +246,6 @@ this file give each run's failing paths or report lines, diagnosis and fix.
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna
-check of the top's GDS in shimla_ref_antenna.rst.
+check of the top's GDS in shimla_ref_antenna.rst. The kit's extra DRC rules on run 31's GDS (top_drc_extra32) are in
+shimla_ref_signoff_12.txt, and the hand-off manifest of run 31 in handoff_run31.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.

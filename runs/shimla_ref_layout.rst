@@ -777,7 +777,10 @@ replaced it. The first whole sign-off of run 31 (top_full14) passed its first 25
 them, and then ran out of memory: a run of the extra DRC rules on run 31's GDS (four KLayout decks of 6 to 14 GB
 each) and the strict antenna check ran beside it, and the kernel ended the sign-off while its DRC and LVS ran, and
 one deck of the extra rules too. Both were stopped, and the whole sign-off ran again alone (top_full15). The extra
-rules have not run to the end on any of the top's layouts.
+rules then ran on run 31's GDS with two decks at a time and no sign-off beside them (top_drc_extra32, now make
+shimla_ref-drc-extra). They passed in 9,240 s: 862 rules, no marker, and the GDS holds every shape and cell of the
+database. The partitions stand in as black boxes, which part_full12 judged with the same rules, and density was
+not checked (runs/shimla_ref_signoff_12.txt).
 
 top_full15 passed setup (+0.047 ns), hold (+0.063 ns), antenna, IR, coverage, equivalence and gate simulation, and
 caught the same 24 of 30 mutants. It failed four checks for one cause::

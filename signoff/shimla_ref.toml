@@ -10,8 +10,9 @@ def = "build/shimla_ref/final/shimla_ref.def"
 gds = "build/shimla_ref/final/shimla_ref.gds"
 
 # DECKS
-# The kit's extra rules take over an hour on a die of 3.4 x 2.7 mm, and a release run leaves them out above 10,000
-# cells. The partitions, which hold every SRAM and most of the cells, run them in their own sign-off.
+# The kit's extra rules take about two and a half hours on a die of 3.4 x 2.7 mm, and a release run leaves them out
+# above 10,000 cells. The partitions, which hold every SRAM and most of the cells, run them in their own sign-off,
+# and make shimla_ref-drc-extra runs them on the top.
 [decks]
 extra_rules = false
 
