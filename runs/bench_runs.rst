@@ -69,6 +69,15 @@ hide the loss. The page now runs first after the workload page, on the typical t
 with 466. The partition's sign-off part_full9 on that bench catches 27 of 30 and 18 of 20 again, with the survivors
 of part_full7, and gives SIGNOFF PASS.
 
+The top's two survivors in control logic (107 and 109 in top_full15 and top_mut_p40) change nothing that a
+reachable state shows, so no test was added for them:
+
+* 107 holds a slot's head flag at 1 (``xbar_slot.sv`` line 48). The flag is read only with a grant, and an arbiter
+  grants only a slot whose head offers a port, which is when the flag is 1 anyway.
+* 109 raises ``dot_ready`` at page start whatever the credits (``dot_in.sv`` line 158). A page starts at START or
+  when a pending START takes effect, which happens only once the last row of the running page has been cleared.
+  By then every lane has popped every beat of that page and all eight credits have come back.
+
 Power
 -----
 
