@@ -236,7 +236,7 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - antenna passes in sign-off; 3 nets stay over the router's stricter count
    * - shimla_ref run 31
      - shimla_ref
-     - routed, ECO with slew limit and 0.12 ns margin, final GDS, whole sign-off OPEN on mutants once part_full12 judged the partition GDS (top_full15, top_check31)
+     - routed, ECO with slew limit and 0.12 ns margin, final GDS, whole sign-off OPEN on mutants alone in one run after part_full12 (top_full16; top_full15 and top_check31 before)
      - +0.047 (sign-off)
      - 0
      - +0.063
@@ -247,5 +247,6 @@ this file give each run's failing paths or report lines, diagnosis and fix.
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna
 check of the top's GDS in shimla_ref_antenna.rst. The kit's extra DRC rules on run 31's GDS (top_drc_extra32) are in
-shimla_ref_signoff_12.txt, and the hand-off manifest of run 31 in handoff_run31.txt.
+shimla_ref_signoff_12.txt, the whole sign-off top_full16 in shimla_ref_signoff_13.txt, and the hand-off manifest of
+run 31 in handoff_run31.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.
