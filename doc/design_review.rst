@@ -133,10 +133,12 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        registers' mean at 4.266 ns in sign-off (top_full9), about 0.83 ns short of the neighbours, against 2.75 ns
        before. The flat check now also times both streams from a 5.1 ns neighbour clock (make flat-neighbour). On run
        31 the outputs meet with 0.865 ns and the inputs miss by 0.364 ns on 50 endpoints, which stands in
-       signoff/pending. The worst and three more are the dot input's credit counter behind ``dot_valid``, and the
-       rest lie behind ``ref_ready`` at the output FIFO's clock gates and control (worst -0.285 ns). On run 27 all
-       50 lay behind ``ref_ready``, the worst at -0.373 ns. The neighbours' budgets in the flow's setup repair did
-       not move it (runs/shimla_ref_layout.rst, round seven). Open: that miss, which needs a register stage on
+       signoff/pending. The worst and three more are the dot input's credit counter and ``dot_ready`` register
+       behind ``dot_valid``. The dot input's RTL expects them beside the west pins, but those pins stand in the plain
+       channel, which takes only buffers, so they stand at the spine. The rest lie behind ``ref_ready`` at the output
+       FIFO's clock gates and control (worst -0.285 ns). On run 27 all 50 lay behind ``ref_ready``, the worst at
+       -0.373 ns. The neighbours' budgets in the flow's setup repair did not move it (runs/shimla_ref_layout.rst,
+       round seven). Open: that miss, which needs a register stage on
        ``ref_ready`` and ``dot_valid``, and the outputs' hold against the neighbours, which no check times, because
        no fast-corner figure is given for them
    * - S2
