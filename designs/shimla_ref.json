@@ -16,6 +16,7 @@
     "rtl/bank_port.sv",
     "rtl/splat_bank.sv",
     "rtl/sync_fifo.sv",
+    "rtl/skid_buffer.sv",
     "rtl/dot_in.sv",
     "rtl/xbar_slot.sv",
     "rtl/xbar_arbiter.sv",

@@ -33,6 +33,7 @@
     "top": "shimla_ref_tb",
     "files": [
       "rtl/sync_fifo.sv",
+      "rtl/skid_buffer.sv",
       "rtl/dot_in.sv",
       "rtl/xbar_slot.sv",
       "rtl/xbar_arbiter.sv",

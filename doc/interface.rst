@@ -419,7 +419,7 @@ the limit.
 A row is sent a fixed time after the beat that makes it final. We take the block as idle when no beat has been taken
 for 48 cycles and every earlier reference word has moved. If such a block takes a beat without drops that ends line
 2r+7, or the page's last line, then ``ref_valid`` is first 1, with the first word of the row r that this beat makes
-final, at the 23rd rising ``clk`` edge after the edge that takes the beat. This holds when no further beat is taken
+final, at the 24th rising ``clk`` edge after the edge that takes the beat. This holds when no further beat is taken
 before then, and also when beats of line 2r+8 follow at once, however many drops they carry: their requests never
 delay the decision on row r. The figure was measured in the testbench's ``sparse_extreme`` run, which checks it at rows
 0, 1 and 2 of an 11-line page; after the beat that makes row 1 final, line 10 follows with every nozzle firing in its

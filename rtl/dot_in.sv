@@ -28,10 +28,9 @@ module dot_in
 
   localparam int COUNT_W = $clog2(LANE_DEPTH + 1);
 
-  // The logic up to the input register sits beside the west dot pins and the lane FIFOs sit at
-  // the spine, about 1.5 mm away. Only registers cross between them: the input register toward
-  // the FIFOs, and page control, row progress and freed beats back, so that dot_ready is a
-  // function of dot_valid and registers beside the pins.
+  // dot_valid and dot_data come about 1.8 mm from the west pins. Only the input register, the
+  // credits, dot_ready and the page position take them, and every other input of that logic is
+  // a register: page control, row progress and freed beats reach it a cycle late.
 
   // WEST EDGE COPIES OF PAGE CONTROL
   // They lag the core by a cycle or two. The interlock then opens later, never earlier, and the
@@ -129,15 +128,21 @@ module dot_in
 
   // CREDITS
   // Free lane FIFO space as seen from the pins. A taken beat spends one at once, and a beat that
-  // every lane has popped returns one a few cycles later.
+  // every lane has popped returns one a few cycles later. As for dot_ready, both outcomes are
+  // formed from registers and dot_valid only selects one, since it arrives late from the west pins.
   logic               freed;                       // from the spine
   logic [COUNT_W-1:0] credits;
+  logic [COUNT_W-1:0] credits_after_take;
+  logic [COUNT_W-1:0] credits_after_idle;
+
+  assign credits_after_take = credits - COUNT_W'(!freed);
+  assign credits_after_idle = credits + COUNT_W'(freed);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= COUNT_W'(LANE_DEPTH);
     end else begin
-      credits <= credits - COUNT_W'(take) + COUNT_W'(freed);
+      credits <= take ? credits_after_take : credits_after_idle;
     end
   end
 

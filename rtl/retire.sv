@@ -195,11 +195,14 @@ module retire
   assign advance = issue & last_group;
 
   // Words issued and not yet taken from the output FIFO, those still on their way back included
+  logic fifo_valid;
+  logic fifo_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + COUNT_W'(issue) - COUNT_W'(ref_valid & ref_ready);
+      outstanding <= outstanding + COUNT_W'(issue) - COUNT_W'(fifo_valid & fifo_ready);
     end
   end
 
@@ -309,6 +312,8 @@ module retire
   logic [COUNT_W-1:0] fifo_count_next;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic [WORD_W-1:0] fifo_data;
+
   sync_fifo #(
     .WIDTH (WORD_W),
     .DEPTH (OUT_DEPTH),
@@ -319,11 +324,27 @@ module retire
     .scan_en    (scan_en),
     .push       (push),
     .push_data  (returned[return_bank[RETURN_DELAY-1]*WORD_W +: WORD_W]),
-    .out_valid  (ref_valid),
-    .out_data   (ref_data),
-    .out_ready  (ref_ready),
+    .out_valid  (fifo_valid),
+    .out_data   (fifo_data),
+    .out_ready  (fifo_ready),
     .count      (fifo_count),
     .count_next (fifo_count_next)
+  );
+
+  // OUTPUT STAGE
+  // ref_ready arrives late from the comparator across the die, so it only loads the output register. The FIFO's
+  // pointers and word gates follow the stage's registered ready.
+  skid_buffer #(
+    .WIDTH (WORD_W)
+  ) u_output (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (fifo_valid),
+    .in_data   (fifo_data),
+    .in_ready  (fifo_ready),
+    .out_valid (ref_valid),
+    .out_data  (ref_data),
+    .out_ready (ref_ready)
   );
 
 endmodule

@@ -387,7 +387,7 @@ module shimla_ref_tb;
   // page's last line, and offers no further beat until the first word of the row that this beat makes final. For the
   // rows in latency_busy_rows it goes on at once with line 2r+8, whose requests then wait in the crossbar and the lanes
   // while the row is decided; the latency must be the same.
-  localparam int ROW_LATENCY = 23;
+  localparam int ROW_LATENCY = 24;
   localparam int QUIET_CYCLES = 48;
   int latency_page = -1;
   int latency_busy_rows[$];             // rows whose final beat is followed at once by line 2r+8

@@ -4,6 +4,7 @@ rtl/reset_sync.sv
 rtl/bit_sync.sv
 rtl/splat_bank.sv
 rtl/sync_fifo.sv
+rtl/skid_buffer.sv
 rtl/dot_in.sv
 rtl/xbar_slot.sv
 rtl/xbar_arbiter.sv

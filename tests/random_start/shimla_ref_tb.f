@@ -13,6 +13,7 @@ rtl/lane.sv
 rtl/bank_port.sv
 rtl/splat_bank.sv
 rtl/sync_fifo.sv
+rtl/skid_buffer.sv
 rtl/dot_in.sv
 rtl/xbar_slot.sv
 rtl/xbar_arbiter.sv
