@@ -66,7 +66,10 @@ foreach corner {slow fast} {
 
 # REPAIR
 repair_design
+source flow/shimla_ref/neighbour_budgets.tcl
 repair_timing -setup -setup_margin 0.05
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -17,6 +17,13 @@ foreach corner [sta::corners] {
 }
 report_stage 8_eco_before
 
+# The rounds work to the stream ports' repair budgets, and the constraints are read again for the reports.
+source flow/shimla_ref/neighbour_budgets.tcl
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] [corner_spef $spef [$corner name]]
+}
+report_stage 8_eco_stream_budgets
+
 # SLEW ON THE ROUTED WIRES
 # The routed detours leave small drivers on long nets (run 29: 565 pins over 1.0 ns of slew, a nand4_1 at 1.8 ns
 # on the crossbar path that missed setup in sign-off), so the design repair of each round takes a 1.0 ns limit.
@@ -53,6 +60,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # REPORTS
+read_sdc $::env(SDC_FILE)
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] [corner_spef $spef [$corner name]]
+}
 write_db $::env(OUTPUT)
 report_stage 8_eco
 source flow/shimla_ref/report_paths.tcl

@@ -69,7 +69,10 @@ source flow/shimla_ref/report_paths.tcl
 # REPAIR
 global_route -start_incremental
 repair_design
+source flow/shimla_ref/neighbour_budgets.tcl
 repair_timing -setup -setup_margin 0.1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_grt_congestion_repaired.rpt

@@ -97,14 +97,14 @@ shimla_ref-picture: shimla_ref-place
 
 shimla_ref-cts: shimla_ref-place
 	@$(STAGE) $(shimla_ref_keys)/cts.key "$(SHIMLA_REF_DIR)/6_cts.odb" \
-	  "$(shimla_ref_keys)/place.key flow/shimla_ref/cts.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  "$(shimla_ref_keys)/place.key flow/shimla_ref/cts.tcl flow/shimla_ref/neighbour_budgets.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
 	  $(shimla_ref_logs)/6_cts.log \
 	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/5_place.odb OUTPUT=$(SHIMLA_REF_DIR)/6_cts.odb \
 	  $(ROUTER) flow/shimla_ref/cts.tcl
 
 shimla_ref-grt: shimla_ref-cts
 	@$(STAGE) $(shimla_ref_keys)/grt.key "$(SHIMLA_REF_DIR)/7_grt.odb $(SHIMLA_REF_DIR)/7_grt.def" \
-	  "$(shimla_ref_keys)/cts.key flow/shimla_ref/grt.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  "$(shimla_ref_keys)/cts.key flow/shimla_ref/grt.tcl flow/shimla_ref/neighbour_budgets.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
 	  $(shimla_ref_logs)/7_grt.log \
 	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/6_cts.odb OUTPUT=$(SHIMLA_REF_DIR)/7_grt.odb CLOCK_TREE_BUILT=1 \
 	  $(ROUTER) flow/shimla_ref/grt.tcl
@@ -125,7 +125,7 @@ shimla_ref-route: shimla_ref-grt
 # Timing repair on the routed wires' extraction, then detailed routing again: the last violations are mended here.
 shimla_ref-eco: shimla_ref-route
 	@$(STAGE) $(shimla_ref_keys)/eco.key "$(SHIMLA_REF_DIR)/8_eco.odb" \
-	  "$(shimla_ref_keys)/route.key flow/shimla_ref/eco.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
+	  "$(shimla_ref_keys)/route.key flow/shimla_ref/eco.tcl flow/shimla_ref/neighbour_budgets.tcl flow/shimla_ref/report_paths.tcl $(SHIMLA_REF_SCRIPTS) $(SHIMLA_REF_SDC)" \
 	  $(shimla_ref_logs)/8_eco.log \
 	  $(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/8_route.odb OUTPUT=$(SHIMLA_REF_DIR)/8_eco.odb CLOCK_TREE_BUILT=1 \
 	  $(ROUTER) flow/shimla_ref/eco.tcl
