@@ -204,46 +204,79 @@ if {[llength $clock_failures]} {
 # NEIGHBOUR CLOCKS
 # The raster front end and the comparator are balanced to 5.1 ns of insertion delay at the slow corner, while the
 # constraints count the stream budgets from our own mean arrival. Here the stream ports are timed once more from a
-# clock of our period that reaches the neighbours 5.1 ns after clk. Only setup at the slow corner is judged, because
-# the specification gives the neighbours no fast-corner figure.
+# clock of our period that reaches the neighbours 5.1 ns after clk, for setup and hold. The specification gives the
+# neighbours no fast-corner figure, so at the fast corner their latency is taken as 5.1 ns scaled by our own tree's
+# latest arrival at the fast corner over that at the slow one, which the slow session has written.
 set neighbour_failures {}
+set neighbour_latency ""
 if {$corner eq "slow"} {
+  set neighbour_latency 5.1
+} elseif {![info exists latest] || $latest <= 0.0} {
+  lappend neighbour_failures "no clock arrivals at the fast corner to scale the neighbours' latency"
+} elseif {[catch {open $reports/clock_arrivals_slow.txt} stream]} {
+  lappend neighbour_failures "no clock arrivals of the slow corner in $reports"
+} else {
+  set slow_latest 0.0
+  while {[gets $stream line] >= 0} {
+    set slow_latest [expr {max($slow_latest, [lindex $line 0])}]
+  }
+  close $stream
+  if {$slow_latest <= 0.0} {
+    lappend neighbour_failures "the slow corner's clock arrivals are empty"
+  } else {
+    set neighbour_latency [expr {5.1 * $latest / $slow_latest}]
+  }
+}
+if {$neighbour_latency ne ""} {
+  puts [format "neighbour clock latency %.3f ns at %s" $neighbour_latency $corner]
   set period [get_property [get_clocks core_clk] period]
   create_clock -name neighbour_clk -period $period
-  set_clock_latency -source 5.1 [get_clocks neighbour_clk]
+  set_clock_latency -source $neighbour_latency [get_clocks neighbour_clk]
   set_clock_uncertainty -setup 0.2 [get_clocks neighbour_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks neighbour_clk]
   set stream_inputs [get_ports {dot_valid dot_data* ref_ready}]
   set stream_outputs [get_ports {dot_ready ref_valid ref_data*}]
   set_input_delay -clock neighbour_clk -max 2.9 [get_ports {dot_valid dot_data*}]
+  set_input_delay -clock neighbour_clk -min 0.0 [get_ports {dot_valid dot_data*}]
   set_input_delay -clock neighbour_clk -max 3.2 [get_ports ref_ready]
+  set_input_delay -clock neighbour_clk -min 0.0 [get_ports ref_ready]
   set_output_delay -clock neighbour_clk -max 2.9 [get_ports dot_ready]
+  set_output_delay -clock neighbour_clk -min 0.0 [get_ports dot_ready]
   set_output_delay -clock neighbour_clk -max 3.2 [get_ports {ref_valid ref_data*}]
-  foreach {direction from_to} [list inputs [list -from $stream_inputs] outputs [list -to $stream_outputs]] {
-    report_checks -path_delay max {*}$from_to -group_path_count 100 -endpoint_path_count 1 -format full_clock_expanded \
-      -fields {fanout cap slew} -digits 3 > $reports/neighbour_${direction}_$corner.txt
-    set path [lindex [find_timing_paths -path_delay max {*}$from_to -sort_by_slack] 0]
-    if {$path eq ""} {
-      lappend neighbour_failures "no timed path of the stream $direction"
-      continue
-    }
-    set slack [get_property $path slack]
-    set violating [find_timing_paths -path_delay max {*}$from_to -group_path_count 10000 -endpoint_path_count 1 \
-      -slack_max 0]
-    puts [format "FIGURE flat_neighbour_%s_setup_ns_slow %.3f" $direction $slack]
-    puts [format "FIGURE flat_neighbour_%s_violating_endpoints_slow %d" $direction [llength $violating]]
-    puts [format "neighbour %-7s slack %7.3f ns, %s to %s" $direction $slack \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    if {$slack < 0} {
-      lappend neighbour_failures [format "stream %s setup %.3f ns against a 5.1 ns neighbour clock" $direction $slack]
+  set_output_delay -clock neighbour_clk -min 0.0 [get_ports {ref_valid ref_data*}]
+  foreach {check delay} {setup max hold min} {
+    foreach {direction from_to} [list inputs [list -from $stream_inputs] outputs [list -to $stream_outputs]] {
+      report_checks -path_delay $delay {*}$from_to -group_path_count 100 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
+        > $reports/neighbour_${direction}_${check}_$corner.txt
+      set path [lindex [find_timing_paths -path_delay $delay {*}$from_to -sort_by_slack] 0]
+      if {$path eq ""} {
+        lappend neighbour_failures "no timed $check path of the stream $direction"
+        continue
+      }
+      set slack [get_property $path slack]
+      set violating [find_timing_paths -path_delay $delay {*}$from_to -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max 0]
+      set launch [get_property [get_property $path startpoint_clock] name]
+      set capture [get_property [get_property $path endpoint_clock] name]
+      puts [format "FIGURE flat_neighbour_%s_%s_ns_%s %.3f" $direction $check $corner $slack]
+      puts [format "FIGURE flat_neighbour_%s_%s_violating_endpoints_%s %d" $direction $check $corner [llength $violating]]
+      puts [format "neighbour %-7s %-5s slack %7.3f ns, %s (%s) to %s (%s)" $direction $check $slack \
+        [get_full_name [get_property $path startpoint]] $launch [get_full_name [get_property $path endpoint]] $capture]
+      if {"neighbour_clk" ni [list $launch $capture]} {
+        lappend neighbour_failures "the worst stream $direction $check path is not timed against the neighbours' clock"
+      }
+      if {$slack < 0} {
+        lappend neighbour_failures [format "stream %s %s %.3f ns against a %.3f ns neighbour clock" \
+          $direction $check $slack $neighbour_latency]
+      }
     }
   }
-  if {[llength $neighbour_failures]} {
-    puts "FLAT NEIGHBOUR FAIL $corner: [join $neighbour_failures {; }]"
-  } else {
-    puts "FLAT NEIGHBOUR PASS $corner"
-  }
+}
+if {[llength $neighbour_failures]} {
+  puts "FLAT NEIGHBOUR FAIL $corner: [join $neighbour_failures {; }]"
 } else {
-  puts "FLAT NEIGHBOUR N/A $corner: no fast-corner latency is given for the neighbours"
+  puts "FLAT NEIGHBOUR PASS $corner"
 }
 
 if {$timing_failures || [llength $clock_failures] || [llength $neighbour_failures]} {
