@@ -71,11 +71,13 @@ flat-clock: flat-session
 	@$(call flat_verdict,$(FLAT_DIR)/session,CLOCK,insertion|skew|clock pins|latest|earliest) && echo "FLAT CLOCK PASS" || \
 	  { echo "FLAT CLOCK FAIL"; exit 1; }
 
-# The stream ports against a neighbour clock 5.1 ns after clk, judged at the slow corner alone.
+# The stream ports against a neighbour clock 5.1 ns after clk at the slow corner, and scaled by our own tree at the
+# fast one, for setup and hold.
 flat-neighbour: flat-session
 	@$(call flat_source,$(FLAT_DIR)/session)
 	@grep -hE '^(FIGURE flat_neighbour|neighbour |FLAT NEIGHBOUR)' $(FLAT_DIR)/session/slow.log $(FLAT_DIR)/session/fast.log
-	@grep -q '^FLAT NEIGHBOUR PASS slow' $(FLAT_DIR)/session/slow.log && echo "FLAT NEIGHBOUR PASS" || \
+	@grep -q '^FLAT NEIGHBOUR PASS slow' $(FLAT_DIR)/session/slow.log && \
+	  grep -q '^FLAT NEIGHBOUR PASS fast' $(FLAT_DIR)/session/fast.log && echo "FLAT NEIGHBOUR PASS" || \
 	  { echo "FLAT NEIGHBOUR FAIL"; exit 1; }
 
 # TM2.bR on the final GDS. Until the top has one, the TopMetal2 of its newest stage DEF is judged, as an estimate.
@@ -124,6 +126,11 @@ flat-faults: flat-top
 	@python3 flow/flat/spef_fault.py resist $(FLAT_PARTITION_SPEF) $(FLAT_FAULTS)/clock/splat_bank.spef 'g_port\W+3\W+\S*u_macro:B_CLK'
 	@$(call flat_session,$(FLAT_FAULTS)/clock,$(FLAT_PARTITION_NETLIST),$(FLAT_FAULTS)/clock/splat_bank.spef,$(FLAT_SDC))
 	@$(call flat_expect,$(FLAT_FAULTS)/clock,CLOCK,skew)
+	@echo "fault: the dot input's held_valid register clocked through a wire ten thousand times as resistive"
+	@$(call flat_copy,$(FLAT_FAULTS)/neighbour_hold)
+	@python3 flow/flat/spef_fault.py resist $(FLAT_DIR)/session/top.spef $(FLAT_FAULTS)/neighbour_hold/top.spef 'u_dot_in\W+held_valid\S*:CLK'
+	@$(call flat_session,$(FLAT_FAULTS)/neighbour_hold,$(FLAT_PARTITION_NETLIST),$(FLAT_PARTITION_SPEF),$(FLAT_SDC))
+	@$(call flat_expect,$(FLAT_FAULTS)/neighbour_hold,NEIGHBOUR,inputs hold)
 	@echo "fault: a 6 um TopMetal2 line 3 um beside a strap"
 	@mkdir -p $(FLAT_FAULTS)/tm2
 	@gds=$(FLAT_GDS) ; [ -f $$gds ] || gds=$(FLAT_DIR)/tm2/stage.gds ; \
