@@ -29,15 +29,19 @@ report_stage 8_eco_stream_budgets
 # on the crossbar path that missed setup in sign-off), so the design repair of each round takes a 1.0 ns limit.
 # Rounds run until setup holds with the repair's margin, which covers the 0.07 ns by which sign-off's extraction
 # read run 30's worst crossbar path slower than this stage's.
+# The partitions' output pins drive their nets straight. On run 33 a 2.1 mm net from u_part3's cfg_rdata[17] to the
+# register block had no repeater and read 2.52 ns of slew in sign-off (at most 2.507), while the last round's design
+# repair, at 1.0 ns, found no net over. Each round therefore also buffers every net longer than 1 mm, and the first
+# round always runs.
 set_max_transition 1.0 [current_design]
 set eco_margin 0.12
 for {set round 1} {$round <= 3} {incr round} {
-  if {[sta::worst_slack -max] >= $eco_margin} break
+  if {$round > 1 && [sta::worst_slack -max] >= $eco_margin} break
 
   # REPAIR
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -max_wire_length 1000
   repair_timing -setup -setup_margin $eco_margin
   repair_timing -hold -hold_margin 0.05
   detailed_placement
