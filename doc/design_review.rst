@@ -127,20 +127,17 @@ that covers the finding, with its figure and the run's name, or says "open" and 
      - Stream ports timed against external clocks at the neighbours' 5.1 ns latency (and its fast-corner equivalent
        for hold), our tree aimed close to 5.1 ns, the check repeated in flat timing
      - Constraints of both streams, flat timing with the measured trees
-     - Partly closed. The constraints count both streams' budgets from the mean clock arrival at our registers,
-       which is the locked rule, so the fix is in the tree. Twenty buffers between ``clk`` and the tree's root add
-       about 2.0 ns ahead of every branch (run 27). The latest sink arrives at 4.701 ns slow (make flat), and the
-       registers' mean at 4.266 ns in sign-off (top_full9), about 0.83 ns short of the neighbours, against 2.75 ns
-       before. The flat check now also times both streams from a 5.1 ns neighbour clock (make flat-neighbour). On run
-       31 the outputs meet with 0.865 ns and the inputs miss by 0.364 ns on 50 endpoints, which stands in
-       signoff/pending. The worst and three more are the dot input's credit counter and ``dot_ready`` register
-       behind ``dot_valid``. The dot input's RTL expects them beside the west pins, but those pins stand in the plain
-       channel, which takes only buffers, so they stand at the spine. The rest lie behind ``ref_ready`` at the output
-       FIFO's clock gates and control (worst -0.285 ns). On run 27 all 50 lay behind ``ref_ready``, the worst at
-       -0.373 ns. The neighbours' budgets in the flow's setup repair did not move it (runs/shimla_ref_layout.rst,
-       round seven). Open: that miss, which needs a register stage on
-       ``ref_ready`` and ``dot_valid``, and the outputs' hold against the neighbours, which no check times, because
-       no fast-corner figure is given for them
+     - Closed on run 34. The constraints count both streams' budgets from the mean clock arrival at our registers,
+       which is the locked rule, so the fix is in the tree, the RTL and the repair. Twenty buffers between ``clk``
+       and the tree's root add about 2.0 ns ahead of every branch (run 27). The flat check times both streams from a
+       neighbour clock 5.1 ns after ``clk`` at the slow corner for setup and hold, and at the fast corner from 5.1 ns
+       scaled by our own tree's fast-to-slow ratio (2.177 ns on run 33). Run 31 missed setup on the inputs by 0.364 ns
+       on 50 endpoints behind ``ref_ready`` and ``dot_valid``. The RTL freeze was lifted for an output stage that
+       takes ``ref_ready`` off the output FIFO's control and a credit count that ``dot_valid`` only selects
+       (ecebecd), and the flow's setup repair times the stream inputs from the neighbours' clock (3b5193a). On run 34
+       flat timing gives +0.356 ns on the inputs and +0.816 ns on the outputs, and hold +1.506 and +0.738 ns slow,
+       +0.629 and +0.181 ns fast (make flat-neighbour, runs/shimla_ref_layout.rst, round nine). The fast-corner
+       figure for the neighbours is our assumption, and the integration notes say so
    * - S2
      - The page ended by an APB command after the dots, so lanes could not drop rows beyond the last row, and those
        rows leaked into the next page. A beat sent before the command took effect became a line of the old page

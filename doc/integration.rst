@@ -5,10 +5,10 @@ Shimla-REF goes into the chip as one hard block, ``shimla_ref``, of 3,401.28 x 2
 ``splat_bank`` partitions and all 28 SRAMs, so the chip places one macro and sees none of the partitions. Port and
 register behaviour is given in doc/interface.rst.
 
-The block is not signed off. The partition gives SIGNOFF PASS, while the top stands open on its mutant score and
-the stream inputs miss their setup against the neighbours' clock by 0.364 ns in flat timing (run 31). The README and
-``signoff/pending`` hold the figures. The kit's extra DRC rules, which the top's sign-off leaves out, pass on the
-top's GDS in a run of their own (top_drc_extra32, run 31).
+The block is not signed off. The partition gives SIGNOFF PASS, while the top stands open on its mutant score alone
+(top_full18, run 34). The README and ``signoff/pending`` hold the figures. The kit's extra DRC rules, which the top's
+sign-off leaves out, passed on run 31's GDS in a run of their own (top_drc_extra32), and their run on run 34's GDS is
+under way.
 
 Views
 -----
@@ -79,9 +79,9 @@ alternating 25.2 um apart. They run across the block and end 10.08 um inside its
 joins them with its own TopMetal2.
 
 The specification allows 3% of static IR drop on each rail. We share it as 2.0% inside a partition and 1.0% in the
-top, which leaves nothing for the chip's own grid. Measured drops are 0.030% in the partition (part_full5) and
-0.120% in the top (top_full9), both fed at the block's own pins, so the chip's grid ahead of the straps was not part
-of either figure. Power in the workload window of the full-coverage page is 223.51 mW (top_check31, run 31).
+top, which leaves nothing for the chip's own grid. Measured drops are 0.031% in the partition (part_full13) and
+0.180% in the top (top_full18, VSS), both fed at the block's own pins, so the chip's grid ahead of the straps was not
+part of either figure. Power in the workload window of the full-coverage page is 224.87 mW (top_full18, run 34).
 
 Clocks and resets
 -----------------
@@ -93,8 +93,8 @@ Clocks and resets
    * - pin
      - requirement
    * - ``clk``
-     - 155 MHz (6.451 ns). Insertion delay to every flop and SRAM clock pin is 4.775 ns at the slow corner and 2.023 ns
-       at the fast one, with 0.680 ns and 0.251 ns of skew (run 31, flat timing of both levels)
+     - 155 MHz (6.451 ns). Insertion delay to every flop and SRAM clock pin is 4.780 ns at the slow corner and 2.041 ns
+       at the fast one, with 0.628 ns and 0.254 ns of skew (run 34, flat timing of both levels)
    * - ``pclk``
      - 50 MHz (20 ns), asynchronous to ``clk``
    * - ``rst_n``, ``presetn``
@@ -102,10 +102,11 @@ Clocks and resets
        released through synchronizers inside the block
 
 The raster front end and the comparator must be clocked 5.1 ns after the block's ``clk`` pin at the slow corner.
-The stream budgets count from that clock. Against it the reference outputs meet with 0.865 ns to spare, but the
-``ref_ready`` and dot inputs miss by 0.364 ns on 50 endpoints (make flat-neighbour, run 31). From those two figures,
-neighbours clocked 4.7 ns after ``clk`` would leave about 0.04 ns on the inputs and 0.47 ns on the outputs at the slow
-corner. No run has checked that, and hold against the neighbours at the fast corner has not been judged.
+The stream budgets count from that clock. Against it the inputs meet setup with 0.356 ns and the outputs with 0.816
+ns, and hold with 1.506 and 0.738 ns (make flat-neighbour, run 34). For the fast corner we assumed the neighbours'
+latency to be 5.1 ns scaled by our own tree's fast-to-slow ratio, 2.18 ns, and there hold leaves 0.629 ns on the
+inputs and 0.181 ns on the outputs. A neighbour whose fast-corner clock comes later than that by more than 0.18 ns
+breaks hold on ``ref_data``, and one that comes earlier eats into the input hold margin.
 
 After ``rst_n`` rises the block clears its window for about 260 ``clk`` cycles (1.7 us) before ``dot_ready`` can
 rise. The reset table in doc/interface.rst gives what each reset alone does.
@@ -123,6 +124,5 @@ tied off.
 Open items
 ----------
 
-* Top sign-off: the mutant score (24 of 30 against 26) stands open; every other check passes on run 31.
-* The stream inputs against the 5.1 ns neighbour clock, as above.
+* Top sign-off: the mutant score (24 of 30 against 26) stands open; every other check passes on run 34.
 * The IR figures were fed at the block's pins, not at the chip's bumps or pads.

@@ -38,7 +38,9 @@ index.
 Top ``shimla_ref``:
 
 * ``dot_in`` holds an input register at the dot port and one FIFO a lane, so that lanes can drift apart by a few beats.
-  ``dot_ready`` is registered. The FIFO depth is 4 beats (see Throughput).
+  ``dot_ready`` is registered. The FIFO depth is 8 beats (see Throughput). ``dot_valid`` feeds only the input
+  register, the credit count, ``dot_ready`` and the page position, and in each of them it selects between two
+  outcomes that are formed from registers.
 * The crossbar has 32 input slots, one per request path, each beside its source partition's pins. A slot holds two
   requests and presents a registered ready that means at least one entry will be free after this edge. An empty slot
   hands its request to the arbiter in the cycle after it arrived, so it adds no stage. At the die centre one arbiter a
@@ -49,7 +51,9 @@ Top ``shimla_ref``:
   A retire clear keeps the arbiter off its port in the cycle it arrives and takes the output register one cycle
   later, ahead of any grant.
 * ``retire`` tracks row progress, decides when a row is final, issues its 512 clears through the output stage, collects
-  the read data from the four partitions and sends it on the reference stream through an output FIFO.
+  the read data from the four partitions and sends it on the reference stream through an output FIFO and an output
+  register stage. The stage keeps a spare word, so that the FIFO sees a registered ready and ``ref_ready`` only loads
+  the output register. It adds one cycle to a row's latency.
 * ``apb`` is the APB slave in the ``pclk`` domain, a four-phase request and acknowledge handshake with held address and
   data, and the register block and configuration bus in the core domain.
 
@@ -460,8 +464,10 @@ credit, because their budgets hang on a reference register, and pay about 0.2 ns
 arrives at 4.701 ns (flat) and the registers' mean at 4.266 ns (sign-off, top_full9) at the slow corner, so the
 streams are timed from a clock about 0.83 ns earlier than the neighbours', against 2.75 ns before. A longer chain
 would reach the 5.1 ns limit at the latest sink first. The flat check times both streams once more from a neighbour
-clock 5.1 ns after ``clk`` at the slow corner. On run 27 the outputs meet with 1.280 ns, and the inputs miss by
-0.373 ns on ``ref_ready``, which drives the output FIFO's 16 clock gates from the east edge.
+clock 5.1 ns after ``clk`` at the slow corner, and from that figure scaled by our own tree at the fast one, for
+setup and hold. ``ref_ready`` and ``dot_valid`` reach little logic (see the units above), and the flow's setup
+repair times the stream inputs from the neighbours' clock, so on run 34 the inputs meet with 0.356 ns and the
+outputs with 0.816 ns.
 
 Measured clock figures
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -781,7 +787,8 @@ Throughput
 The cycle model (``model/throughput.py``) follows the slots, arbiters, output registers, retire clears, row interlock,
 final-row rule and lane FIFOs as planned. On a full-coverage page at ``ROWS_PER_CYCLE = 4`` it gives 1.56 to 1.60 dots
 a cycle in the steady state and at least 1.54 over the worst print line, against the 1.25 required. The lane FIFO
-depth makes no difference between 4 and 8 beats, so we take 4. The full table and the command are in
+depth makes no difference between 4 and 8 beats. The RTL has 8 (``LANE_DEPTH``), which this section gave as 4 until
+commit 95d5c48. The full table and the command are in
 runs/throughput.rst.
 
 Model usage
@@ -828,7 +835,9 @@ RTL freeze was first declared at commit 7e2f974. The top's sign-off then showed 
 0.829 ns, a fault that only the RTL could mend, so the freeze was lifted for the grant register (b45ae92) and the
 slots' head registers (73c3f2a). It was declared again at aa616b7, after the change that review finding T1 asked
 for. From there on, the RTL changes only for a fault that a test or a sign-off check shows, and the landing check
-runs coverage with the mutants. At freeze, coverage is 99.9% of lines and 99.1% of branches at the top and 99.7% and
+runs coverage with the mutants. The flat check against the neighbours' clock showed such a fault on run 31, and the
+freeze was lifted once more for the reference stream's output stage and the dot credits (ecebecd), which moved a
+row's latency from 23 to 24 cycles. At freeze, coverage is 99.9% of lines and 99.1% of branches at the top and 99.7% and
 98.1% in the partition (build/signoff/top_full6 and part_full5).
 
 The partition signs off with its derived port budgets (runs/splat_bank_budgets.rst). The top routes clean at a

@@ -243,10 +243,48 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 101
      - 0 (0)
      - 1,325,693 um2 top cells, 3401 x 2691 um die (the partition is 0.96 um narrower from part_full10 on)
+   * - splat_bank part_full13
+     - splat_bank
+     - routed, whole sign-off, PASS with the top's register stages in its testbench
+     - +0.099
+     - 0
+     - +0.064
+     - 0
+     - 0 (0)
+     - the layout of part_full12
+   * - shimla_ref run 32
+     - shimla_ref
+     - routed, ECO, final GDS, whole sign-off FAIL on one pin's capacitance and the record (top_full17)
+     - +0.054 (sign-off), -0.008 (flat)
+     - 
+     - +0.071
+     - 522
+     - 0 (0)
+     - first run with the stream ports' register stages; 1,330,000 um2 top cells
+   * - shimla_ref run 33
+     - shimla_ref
+     - routed, ECO, final GDS, sign-off's electrical check alone
+     - +0.120 (flow), +0.034 (flat)
+     - 0
+     - +0.061
+     - 433
+     - (0)
+     - one pin over the slew limit (2.520 ns against 2.507)
+   * - shimla_ref run 34
+     - shimla_ref
+     - routed, ECO that also buffers nets over 1 mm, final GDS, whole sign-off OPEN on mutants alone, record written (top_full18)
+     - +0.071 (sign-off), +0.034 (flat)
+     - 0
+     - +0.061
+     - 433
+     - 0 (0)
+     - 1,313,700 um2 top cells; the stream ports meet the neighbours' clock in flat timing
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna
 check of the top's GDS in shimla_ref_antenna.rst. The kit's extra DRC rules on run 31's GDS (top_drc_extra32) are in
 shimla_ref_signoff_12.txt, the whole sign-off top_full16 in shimla_ref_signoff_13.txt, and the hand-off manifest of
-run 31 in handoff_run31.txt.
+run 31 in handoff_run31.txt. Runs 32 to 34, with the stream ports' register stages, are round nine of
+shimla_ref_layout.rst; their whole sign-offs top_full17 and top_full18 are in shimla_ref_signoff_14.txt and
+shimla_ref_signoff_15.txt, and the hand-off manifest of run 34 in handoff_run34.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.

@@ -798,3 +798,116 @@ record. A partition sign-off of the current GDS (part_full12) gave SIGNOFF PASS,
 run 31 (top_check31) passed DRC, LVS and levels, with power at 223.51 mW against the recorded 223.63. The record
 failed on the cell area alone, which a ``--only placement,record --record`` run then wrote to runs/signoff.csv
 (1.3257e6 um2).
+
+Round nine: register stages on the stream ports (runs 32 to 34)
+----------------------------------------------------------------
+
+Round seven left the stream inputs 0.364 ns short against the neighbours' 5.1 ns clock on 50 endpoints of run 31.
+Of those, 46 lay behind ``ref_ready``, which reached the output FIFO's pointers, head register and 15 clock gates
+through nine cells, and 4 behind ``dot_valid``, which fed an adder in the dot input's credit count. The RTL freeze
+was lifted for this fault (ecebecd):
+
+- The retire unit sends the reference stream through a new output stage (``skid_buffer``). The stage holds a spare
+  word, so the FIFO follows its registered ready and ``ref_ready`` only loads the output register. A row's first
+  word now leaves at the 24th edge after the beat that makes it final, one later than before, and the specification
+  and the testbench's expected latency changed with it. Throughput is unchanged (1,622 and 1,569 dots a kilocycle).
+- ``dot_valid`` selects between the credit count's two outcomes, which are formed from registers, as it already did
+  for ``dot_ready``.
+
+The flow's setup repair at the clock tree and global route now times the stream inputs from the neighbours' clock
+(their budgets raised by 5.1 ns less the mean arrival, 0.66 to 0.80 ns), and the constraints are read again after
+each repair, so the reports and sign-off keep the locked budgets (3b5193a).
+
+Run 32 met the neighbours' clock on every stream path, but flat timing missed by 8 ps on an output:
+
+.. code-block:: text
+
+    u_retire.u_output.out_data[26]/CLK  4.641
+    .../Q                               5.130   sdfrbpq_2
+    rebuffer31295/X                     5.734   buf_1, 101 fF
+    output132/X                         6.208   buf_1
+    load_slew82613/X                    6.656   buf_2
+    load_slew82614/X                    7.373   buf_1, 110 fF, 0.70 ns slew
+    ref_data[26]                        7.417   required 7.409 (flat), 7.451 (final stage)
+
+The output budget hangs on the register nearest the mean arrival, and each session picks its own. The flat check's
+stood 0.042 ns earlier than the final stage's, which read +0.035 ns, and the ECO stage before it, on the partition's
+budget views, had left the path above its 0.12 ns margin. Its whole sign-off (top_full17) also failed the electrical
+check on one pin (621.7 fF against 600 at the slow corner) and the record (wire length 5.7% over run 31's).
+
+Run 33 repairs the stream outputs 0.15 ns tighter than their budgets, and the ECO rounds work to those budgets too.
+It passed flat timing, but sign-off's electrical check, run alone on it, found one pin over the slew limit::
+
+    u_core_regs.read_data[3][17]$_DFF_P_/D    2.507400    2.520220   -0.012820 (VIOLATED)
+
+The net runs 2.1 mm from ``u_part3/cfg_rdata[17]`` down the spine to the register block with no repeater (0.72 pF).
+The partition's pin drives it straight, and the ECO's design repair, at 1.0 ns on global route wires, found no net
+over in its last round. Run 34 buffers every net longer than 1 mm in each ECO round and always runs the first round
+(25 long wires).
+
+.. list-table:: Stream ports and timing, slow corner unless marked (ns)
+   :header-rows: 1
+
+   * - 
+     - run 31
+     - run 32
+     - run 33
+     - run 34
+   * - flow, final stage, setup / hold
+     - +0.121 / +0.063
+     - +0.108 / +0.069
+     - +0.120 / +0.061
+     - +0.119 / +0.061
+   * - flat setup / fast hold
+     - +0.034 / +0.065
+     - -0.008 / +0.069
+     - +0.034 / +0.061
+     - +0.034 / +0.061
+   * - neighbours' clock, inputs setup
+     - -0.364 (50 endpoints)
+     - +0.103
+     - +0.356
+     - +0.356
+   * - neighbours' clock, outputs setup
+     - +0.865
+     - +0.734
+     - +0.815
+     - +0.816
+   * - neighbours' clock, inputs / outputs hold
+     - not judged
+     - +1.513 / +0.775
+     - +1.475 / +0.738
+     - +1.506 / +0.738
+   * - neighbours' clock, fast, inputs / outputs hold
+     - not judged
+     - +0.602 / +0.216
+     - +0.628 / +0.181
+     - +0.629 / +0.181
+   * - insertion delay, skew (flat)
+     - 4.775, 0.680
+     - 4.772, 0.620
+     - 4.781, 0.628
+     - 4.780, 0.628
+   * - global route overflow (tracks, edges)
+     - 101, 98
+     - 522, 483
+     - 433, 401
+     - 433, 401
+   * - sign-off electrical
+     - pass
+     - 1 pin over capacitance
+     - 1 pin over slew
+     - pass
+
+The flat check now also judges hold against the neighbours (a4c2ef1). At the fast corner the specification gives
+no figure, so their latency is taken as 5.1 ns scaled by our own tree's fast-to-slow ratio, 2.177 ns on run 33. The
+global route overflows more than run 31's on edges that all have free tracks, and the detailed route ends with no
+violation. Runs 33 and 34 were built in a folder of their own beside run 32's whole sign-off, and run 34 was then
+built again in place from the same files.
+
+Run 34's whole sign-off (top_full18, runs/shimla_ref_signoff_15.txt) gives SIGNOFF OPEN on the mutant score alone,
+with 29 checks passed and the record written anew for the new cell area and wire length. Setup holds with 0.071 ns
+and hold with 0.061 ns, and power is 224.87 mW. The same six mutants survive, and the control survivors are again
+107 and 109. Run 32's whole sign-off (top_full17, runs/shimla_ref_signoff_14.txt) had failed the electrical check and
+the record as above. The strict antenna check and the kit's extra DRC rules were started on run 34's GDS after
+top_full18.

@@ -6,19 +6,19 @@ shimla_ref,bench_one_lane_beats_per_kcycle,491
 shimla_ref,bench_one_lane_peak_beats_per_kcycle,500
 shimla_ref,bench_window_end_ns,799085
 shimla_ref,bench_window_start_ns,685046
-shimla_ref,cell_area_um2,1.32569e+06
+shimla_ref,cell_area_um2,1.31369e+06
 shimla_ref,core_area_um2,9.04869e+06
 shimla_ref,die_area_um2,9.15407e+06
-shimla_ref,excepted_endpoints,4698
+shimla_ref,excepted_endpoints,4702
 shimla_ref,exceptions,22
-shimla_ref,hold_slack_ns,0.068348
+shimla_ref,hold_slack_ns,0.061213
 shimla_ref,max_delays_ns,6
 shimla_ref,period_ns,6.451
-shimla_ref,power_mw,223.63
-shimla_ref,setup_slack_ns,0.063382
-shimla_ref,synth_cells,57644
-shimla_ref,timed_endpoints,37992
-shimla_ref,wire_length_um,1.0518e+07
+shimla_ref,power_mw,224.875
+shimla_ref,setup_slack_ns,0.07091
+shimla_ref,synth_cells,57956
+shimla_ref,timed_endpoints,38260
+shimla_ref,wire_length_um,1.08513e+07
 splat_bank,bench_cycles,133074
 splat_bank,bench_dots_per_kcycle,1622
 splat_bank,bench_dots_per_kcycle_zero,1569

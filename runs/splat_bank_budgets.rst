@@ -648,3 +648,11 @@ partition input and a crossbar path 0.043 ns short of setup. Run 31's whole sign
 
 Left unchecked: the budgets are measured on the global route, before the detailed route and the ECO stage, whose
 repairs work on the same budget views; the measurement does not run on the routed database.
+
+Run 34
+------
+
+The top changed for the stream ports' register stages (runs/shimla_ref_layout.rst, round nine) on the same partition
+(part_full13 judged its GDS again with the new top RTL in its testbench: SIGNOFF PASS). Every group holds its budget
+on run 34's global route, at both corners and in both modes (flow/splat_bank/port_budgets.sh, ``PORT BUDGETS PASS``
+four times).
