@@ -58,6 +58,11 @@ second, and there the new one took 42 s. On the idle host after the last change,
 runs of top_full12's build took 35.7 s and the eleven of top_full10's build 51.8 s. The sign-off's own note, taken
 while its other checks share the host, read 48 to 58 s.
 
+A later session's host was slower. With the reference stream's output stage (ecebecd) the five runs took 53.5 s one
+after another on the idle host (the workload page 31.0 s), and 47.0 s at f43e231 beside three KLayout threads (the
+workload page 26.4 s), about 70 to 79 us a second. That is over the 40 s target, and ``signoff/pending`` lists it
+under bench-time. The output stage adds about 70 registers to some 8,000 at the top, which cannot account for it.
+
 Mutants
 -------
 
