@@ -30,6 +30,10 @@ fails if the kit's deck no longer has the lines that it edits.
      - not run here (sign-off's antenna check passes, top_full14)
      - 0 violations (``ANTENNA STRICT PASS: no violation``)
      - 4,248 s on one core
+   * - run 34, top GDS of the flow at c2db014 (make antenna-strict at c2db014, records uncommitted)
+     - not run here (sign-off's antenna check passes, top_full18)
+     - 0 violations (``ANTENNA STRICT PASS: no violation``)
+     - 4,614 s on one core, beside the kit's extra DRC rules and the landing check
 
 ``make antenna-strict-fault`` repeats the planted fault and fails unless the strict copy reports it. The check runs
 in ``make signoff`` and not in CI, for its time. It was not run on the partition's GDS, whose nets all have their
