@@ -62,6 +62,9 @@ A later session's host was slower. With the reference stream's output stage (ece
 after another on the idle host (the workload page 31.0 s), and 47.0 s at f43e231 beside three KLayout threads (the
 workload page 26.4 s), about 70 to 79 us a second. That is over the 40 s target, and ``signoff/pending`` lists it
 under bench-time. The output stage adds about 70 registers to some 8,000 at the top, which cannot account for it.
+A profile of the zero-misdirection page (perf, 60 s) puts 57% of the samples in the simulator's own evaluation
+loops (33% in the active region, 14% in the non-blocking region, 10% in trigger evaluation) and no function of the
+testbench above 2%, so a faster bench would need fewer simulated cycles, not cheaper checks.
 
 Mutants
 -------
