@@ -97,7 +97,9 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        0.461 ns from the output registers to the bank port registers at the fast corner (1.291 ns at the slow one),
        and 0.065 ns worst hold over both levels, so the 670 hold misses of the case do not occur. Flat setup passes
        with 0.034 ns. Insertion delay is 4.775 ns slow and 2.023 ns fast, with skew 0.680 and 0.251 ns over every flop
-       and SRAM clock pin of both levels. The partition port budgets hold in all four placements at both corners,
+       and SRAM clock pin of both levels. On run 34 the same check gives 0.061 ns worst hold, 0.436 ns on the worst
+       top-to-partition hold path at the fast corner, 0.034 ns setup, and 4.780 and 2.041 ns of insertion delay with
+       0.628 and 0.254 ns of skew. The partition port budgets hold in all four placements at both corners,
        since the top's flow times the partitions by budget views (runs/splat_bank_budgets.rst). Open: the delay that
        balances the top's flops to the partitions still sits in the top flops' own subtree. The common trunk that
        run 27 added lies ahead of every branch and delays both sides alike
@@ -111,7 +113,8 @@ that covers the finding, with its figure and the run's name, or says "open" and 
        parasitics, macro paths included (part_full11, SIGNOFF PASS). Its SRAM clock pins still arrive ahead of the
        registers' mean, which the plan does not intend: the flat clock check's earliest pin is an SRAM clock pin
        (4.095 ns against the latest sink's 4.775 ns), and the skew over both levels is 0.680 ns slow and 0.251 ns
-       fast, within the 0.7 ns limit (make flat on run 31)
+       fast, within the 0.7 ns limit (make flat on run 31). On run 34 the earliest pin is again an SRAM clock pin,
+       at 4.152 ns against 4.780 ns, and the skew is 0.628 ns slow and 0.254 ns fast
    * - R9
      - An update two cycles behind another to the same word reads at the edge of the older write, where the macro's
        read data is undefined
