@@ -64,7 +64,9 @@ workload page 26.4 s), about 70 to 79 us a second. That is over the 40 s target,
 under bench-time. The output stage adds about 70 registers to some 8,000 at the top, which cannot account for it.
 A profile of the zero-misdirection page (perf, 60 s) puts 57% of the samples in the simulator's own evaluation
 loops (33% in the active region, 14% in the non-blocking region, 10% in trigger evaluation) and no function of the
-testbench above 2%, so a faster bench would need fewer simulated cycles, not cheaper checks.
+testbench above 2%, so a faster bench would need fewer simulated cycles, not cheaper checks. The workload run's
+page starts at 566 us of its 2,099 us, after reset, the window clear (1.7 us) and the table loads over APB at the
+specification's 50 MHz.
 
 Mutants
 -------
