@@ -7,8 +7,7 @@ register behaviour is given in doc/interface.rst.
 
 The block is not signed off. The partition gives SIGNOFF PASS, while the top stands open on its mutant score alone
 (top_full18, run 34). The README and ``signoff/pending`` hold the figures. The kit's extra DRC rules, which the top's
-sign-off leaves out, passed on run 31's GDS in a run of their own (top_drc_extra32), and their run on run 34's GDS is
-under way.
+sign-off leaves out, pass on run 34's GDS in a run of their own (862 rules, no marker).
 
 Views
 -----

@@ -286,5 +286,6 @@ check of the top's GDS in shimla_ref_antenna.rst. The kit's extra DRC rules on r
 shimla_ref_signoff_12.txt, the whole sign-off top_full16 in shimla_ref_signoff_13.txt, and the hand-off manifest of
 run 31 in handoff_run31.txt. Runs 32 to 34, with the stream ports' register stages, are round nine of
 shimla_ref_layout.rst; their whole sign-offs top_full17 and top_full18 are in shimla_ref_signoff_14.txt and
-shimla_ref_signoff_15.txt, and the hand-off manifest of run 34 in handoff_run34.txt.
+shimla_ref_signoff_15.txt, the kit's extra DRC rules on run 34's GDS in shimla_ref_signoff_16.txt, and the hand-off
+manifest of run 34 in handoff_run34.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.

@@ -909,5 +909,5 @@ Run 34's whole sign-off (top_full18, runs/shimla_ref_signoff_15.txt) gives SIGNO
 with 29 checks passed and the record written anew for the new cell area and wire length. Setup holds with 0.071 ns
 and hold with 0.061 ns, and power is 224.87 mW. The same six mutants survive, and the control survivors are again
 107 and 109. Run 32's whole sign-off (top_full17, runs/shimla_ref_signoff_14.txt) had failed the electrical check and
-the record as above. The strict antenna check and the kit's extra DRC rules were started on run 34's GDS after
-top_full18.
+the record as above. On run 34's GDS the strict antenna check finds no violation (4,614 s) and the kit's extra DRC
+rules pass with no marker (862 rules, 10,094 s, runs/shimla_ref_signoff_16.txt).
