@@ -425,6 +425,15 @@ delay the decision on row r. The figure was measured in the testbench's ``sparse
 0, 1 and 2 of an 11-line page; after the beat that makes row 1 final, line 10 follows with every nozzle firing in its
 first 32 beats.
 
+The rule holds on a loaded block as well, wherever the requests of line 2r+8 use other bank ports than those of the
+earlier lines that still wait: two pages that differ only in the drops of line 2r+8, fed alike, send row r at the
+same cycle. The time itself is then not fixed, since it depends on how long the earlier requests wait. Where requests
+of both lines meet at one bank port, the later line's request can be granted first once both have waited long enough
+for their age classes to saturate (oldest-first grants fall back to round-robin within a class), which delays the
+earlier request and so the row; no time is fixed for that case. The ``sparse_extreme`` run checks the rule on row 1
+of two further 11-line pages. Line 9 ends with 16 beats whose drops all fall in banks 0 and 1, and line 10 follows at
+once, its first 64 beats firing every nozzle whose drops fall in banks 2 and 3 in one page and no nozzle in the other.
+
 A lane takes at most one dot a cycle, so the block sustains at most one beat every two cycles (four dots a cycle), and
 its 16 bank ports, with up to eight words a dot, bound it near two dots a cycle. A single lane whose nozzles all fire
 reaches its peak of one dot a cycle (a beat every two cycles) in every cycle in which no row is being cleared. A row's

@@ -395,6 +395,8 @@ module shimla_ref_tb;
   int latency_quiet = 0;
   int latency_rows = 0;                 // rows measured
   longint latency_take = 0;
+  int latency_loaded_row = -1;          // row whose final beat follows a loaded block: recorded, not held to the figure
+  int latency_loaded = -1;              // its latency
 
   // Row that the beat at position index of the page makes final, else -1
   function automatic int latency_row_of(int page, int index);
@@ -461,7 +463,8 @@ module shimla_ref_tb;
 
     quiet = latency_row >= 0 && !(latency_row inside {latency_busy_rows});
     if (dot_page == latency_page && dot_page < page_first.size() && dot_cursor < beat_store.size()
-        && latency_row_of(dot_page, dot_cursor - page_first[dot_page]) >= 0 && latency_quiet < QUIET_CYCLES) begin
+        && latency_row_of(dot_page, dot_cursor - page_first[dot_page]) >= 0 && latency_quiet < QUIET_CYCLES
+        && latency_row_of(dot_page, dot_cursor - page_first[dot_page]) != latency_loaded_row) begin
       quiet = 1'b1;
       latency_quiet++;
     end
@@ -493,7 +496,8 @@ module shimla_ref_tb;
       if (latency_row >= 0 && ref_valid && expect_word.size() != 0 && expect_page[0] == latency_page
           && expect_index[0] == latency_row * 512) begin
         note($sformatf("row %0d offered %0d cycles after the beat that made it final", latency_row, cycle - latency_take));
-        if (cycle - latency_take != ROW_LATENCY)
+        if (latency_row == latency_loaded_row) latency_loaded = int'(cycle - latency_take);
+        else if (cycle - latency_take != ROW_LATENCY)
           fail($sformatf("first word of row %0d offered %0d cycles after the beat that made it final, expected %0d",
                          latency_row, cycle - latency_take, ROW_LATENCY));
         latency_rows++;
@@ -1176,6 +1180,83 @@ module shimla_ref_tb;
     load_profile(0, 191);
     sparse_page();
     same_word_pages();
+    loaded_row_pages();
+  endtask
+
+  // Row 1 of two 11-line pages that differ only in line 10. Line 9 ends with 16 beats whose drops all fall in banks 0
+  // and 1, and the page goes on at once with line 10, whose first 64 beats carry drops in banks 2 and 3 in one page
+  // and none in the other. The requests of line 9 still wait in the crossbar and the lanes when line 10's arrive, and
+  // the two lines meet on no bank port, so the interface's rule that line 2r+8 never delays row r fixes one time for
+  // both pages. Every nozzle has dy = -16, four lines up, so that line 10's footprints reach camera rows 2 to 5.
+  int bank_class [4096];                // 1: banks 0 and 1, 2: banks 2 and 3, 0: neither
+
+  task automatic loaded_row_pages();
+    int lines;
+    int latency [2];
+    lines = 11;
+    for (int n = 0; n < NOZZLES; n++) begin
+      bank_class[n] = 0;
+      if (n >= 512 && n < 3584) continue;
+      tables.nozzle[n] = tables.entry(0, -16, 40);
+      // The word group is g = floor(c0/4) with c0 = floor((4n+dx)/8) - 1; class 1 takes c0 mod 16 in 1 to 3 (g mod
+      // 4 = 0, and two words), class 2 takes 9 to 11 (g mod 4 = 2)
+      for (int want = 1; want <= 2; want++) begin
+        for (int dx = -16; dx < 16; dx++) begin
+          int c0;
+          c0 = ((4 * n + dx) >>> 3) - 1;
+          if (bank_class[n] == 0 && c0 >= 0 && (c0 % 16) inside {[8 * want - 7 : 8 * want - 5]}) begin
+            bank_class[n] = want;
+            tables.nozzle[n] = tables.entry(dx, -16, 40);
+          end
+        end
+      end
+    end
+    load_nozzles(0, 31);
+    load_nozzles(224, 255);
+    apb_write(ADDR_LINES, 32'(lines));
+    latency_busy_rows.delete();
+    latency_busy_rows.push_back(1);
+    latency_loaded_row = 1;
+    dot_valid_percent = 100;
+    ref_ready_percent = 100;
+
+    for (int busy = 0; busy < 2; busy++) begin
+      int page;
+      Random pick;
+      pick = new(77);
+      begin_page(lines);
+      page = page_first.size() - 1;
+      for (int line = 0; line < lines; line++) begin
+        for (int b = 0; b < BEATS; b++) begin
+          logic [15:0] beat;
+          beat = (b < 64 || b >= 448) ? pick.beat(8, 15, 0, 4095, b, 3) : 16'h0;
+          if (line == 9 && b >= BEATS - 16) begin
+            beat = 16'h0;
+            for (int j = 0; j < 8; j++) if (bank_class[8 * b + j] == 1) beat[2 * j +: 2] = 2'd3;
+          end
+          if (line == 10 && b < 64) begin
+            beat = 16'h0;
+            if (busy) for (int j = 0; j < 8; j++) if (bank_class[8 * b + j] == 2) beat[2 * j +: 2] = 2'd3;
+          end
+          if (b == BEATS - 1 && line != 9 && latency_row_of(page, line * BEATS + b) >= 0) beat = 16'h0;
+          beat_store.push_back(beat);
+        end
+      end
+      finish_page();
+      latency_page = page;
+      latency_loaded = -1;
+      start_page();
+      wait_streamed(page + 1);
+      latency_page = -1;
+      latency[busy] = latency_loaded;
+      if (busy) note($sformatf("row 1 offered %0d cycles after line 9 ended, line 10 firing", latency_loaded));
+      else note($sformatf("row 1 offered %0d cycles after line 9 ended, line 10 empty", latency_loaded));
+    end
+    latency_loaded_row = -1;
+    latency_busy_rows.delete();
+    if (latency[0] < 0 || latency[1] < 0) fail("bench: row 1 of the loaded pages was not measured");
+    else if (latency[0] != latency[1])
+      fail($sformatf("row 1 offered %0d cycles after line 9 with line 10 empty and %0d with it firing", latency[0], latency[1]));
   endtask
 
   task automatic sparse_page();
