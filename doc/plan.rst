@@ -861,3 +861,8 @@ its whole sign-off again (part_full9) with the same mutant score as before. Powe
 full-coverage window instead of the whole run: 38.4 mW a partition and 223.6 mW for the top (part_full9 SIGNOFF
 PASS, top_full12 SIGNOFF OPEN on the mutants alone). A copy of the kit's antenna deck that credits a diode only from
 the layer that joins it finds no violation in the top's GDS (runs/shimla_ref_antenna.rst).
+
+After the stream ports' register stages the bench gained a second check, at 16aaf76: two loaded pages that differ
+only in line 10's drops, on other bank ports than line 9's, send row 1 at the same cycle. It catches one of the six
+survivors, and the top's score is 25 of 30 against 26 (top_full19; runs/bench_runs.rst, Loaded-row pages). The
+partition passes its whole sign-off on the same bench (part_full14).

@@ -279,6 +279,24 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 433
      - 0 (0)
      - 1,313,700 um2 top cells; the stream ports meet the neighbours' clock in flat timing
+   * - splat_bank part_full14
+     - splat_bank
+     - whole sign-off on the testbench with the loaded-row pages (16aaf76), PASS
+     - +0.099
+     - 0
+     - +0.064
+     - 0
+     - 0 (0)
+     - the layout of part_full12; mutants 27 of 30 as before
+   * - shimla_ref run 34, top_full19
+     - shimla_ref
+     - whole sign-off on the testbench with the loaded-row pages (16aaf76), OPEN on mutants alone, 25 of 30
+     - +0.071 (sign-off)
+     - 0
+     - +0.061
+     - 433
+     - 0 (0)
+     - run 34's layout; mutant 30 now caught (bench_runs.rst, Loaded-row pages)
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna
@@ -287,5 +305,6 @@ shimla_ref_signoff_12.txt, the whole sign-off top_full16 in shimla_ref_signoff_1
 run 31 in handoff_run31.txt. Runs 32 to 34, with the stream ports' register stages, are round nine of
 shimla_ref_layout.rst; their whole sign-offs top_full17 and top_full18 are in shimla_ref_signoff_14.txt and
 shimla_ref_signoff_15.txt, the kit's extra DRC rules on run 34's GDS in shimla_ref_signoff_16.txt, and the hand-off
-manifest of run 34 in handoff_run34.txt.
+manifest of run 34 in handoff_run34.txt. The whole sign-offs on the testbench with the loaded-row pages, part_full14
+and top_full19, are in splat_bank_signoff_9.txt and shimla_ref_signoff_17.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.

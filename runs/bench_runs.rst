@@ -120,3 +120,83 @@ Sign-off
      - SIGNOFF OPEN on mutants alone, 24 of 30 and 18 of 20; setup +0.063 ns, hold +0.068 ns as before
 
 Excerpts are in splat_bank_signoff_5.txt and 6.txt and shimla_ref_signoff_8.txt and 9.txt.
+
+Loaded-row pages
+----------------
+
+The top's survivor 30, bit 1 of one slot entry's line tag held at 0 (``xbar_slot.sv`` line 135), makes a request of
+line 2r+8 in that entry look like one of line 2r+6 for odd r, so the retire unit waits for it before it decides row
+r. The interface says that line 2r+8 never delays row r, but the bench had checked that only from an idle block,
+where the row is decided before line 2r+8's first requests reach the slots. At 16aaf76 the ``sparse_extreme`` run
+gains two 11-line pages that check the rule on a loaded block (doc/interface.rst, Latency and throughput):
+
+- every nozzle of 0 to 511 and 3,584 to 4,095 points four lines up (dy of -16) and is steered by its dx into word
+  groups whose bank is 0 (with the second word in bank 1), or else 2 (second word in bank 3), or neither;
+- line 9 ends with 16 beats in which every nozzle of the first kind fires at size 3, so that its requests still
+  wait in the crossbar when line 10 begins;
+- line 10 follows at once; in one page its first 64 beats fire every nozzle of the second kind, in the other they
+  carry no drop. Everything else, the dot source at 100% and ``ref_ready`` held at 1, is the same.
+
+The two lines meet on no bank port, so the design sends row 1 at the same cycle in both pages, 56 cycles after the
+beat that ends line 9. Before the pages went in, a simulation of top_full18's mutated netlist on the changed bench
+showed mutant 30 failing them, 56 against 58 cycles, while the design and mutant 9 passed; top_full19 below confirms
+it. A first version of the pages let the dot source pause after line 9, as it does after the final beat of a row
+measured from an idle block, so line 10 never reached the crossbar before the decision and mutant 30 passed; the
+pages now mark row 1 so that line 10 follows at once.
+
+The whole sign-offs on this bench, part_full14 and top_full19 (run 34's layouts), give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - mutants, all
+     - mutants, control
+   * - splat_bank (part_full14)
+     - SIGNOFF PASS
+     - 27 of 30, survivors 0, 18, 23 as before
+     - 18 of 20, survivors 109, 111
+   * - shimla_ref (top_full19)
+     - SIGNOFF OPEN on the mutants alone
+     - 25 of 30 against 26, survivors 5, 7, 8, 9, 14
+     - 18 of 20, survivors 107, 109
+
+Survivor 9, the spare-entry compare of lane 1's path 2, was the other target. It holds lane 1's line count back only
+while that path's spare entry is full when the lane's last request of the line leaves its paths. About 300 variants
+of the pages in simulation (line 9's tail in chosen banks, camera rows and lanes, and line 10 in other banks, with
+single or double words) never met that: a lane issues a dot only when every path that the dot needs has room, so its
+paths fill and drain together unless one path's bank port is busier, and the other lanes' requests that would make
+it busier hold those lanes back as well, within the dot port's eight beats of lane drift. signoff/pending keeps the
+reasons for the five survivors.
+
+Bench time on this session's host, each run one after another from the sign-off's build (runs/README.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - reset_both
+     - sparse_extreme
+     - tables
+     - workload
+     - zero_misdirection
+     - all
+   * - top_full18 (0c52025), idle host
+     - 1.2 s
+     - 5.0 s
+     - 2.2 s
+     - 18.5 to 19.3 s
+     - 5.8 to 6.0 s
+     - 32.8 and 33.7 s
+   * - top_full19 (16aaf76), beside a one-core check
+     - 1.2 s
+     - 7.6 to 7.7 s
+     - 2.3 s
+     - 19.2 to 19.5 s
+     - 5.8 to 6.1 s
+     - 36.5 s twice
+
+The pages add 277 us of simulated time, 3,723 to 4,000 us in all. On the previous session's host the bench ran at
+70 to 79 us a second, where it would take about 57 s; the 40 s target therefore holds on this host and not on that
+one (signoff/pending, bench-time).
