@@ -7,8 +7,10 @@ jobs=${SIGNOFF_JOBS:-8}
 log=build/signoff-run
 mkdir -p "$log"
 passed=0
+open=0
 failed=0
 failures=()
+opens=()
 
 step() {
   local name=$1
@@ -16,8 +18,16 @@ step() {
   local start=$SECONDS
   echo "=== $name"
   if "$@" >"$log/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    # The sign-off command ends 0 on SIGNOFF OPEN and PARTIAL too; only SIGNOFF PASS is signed off.
+    verdict=$(grep -E '^SIGNOFF [A-Z]+' "$log/$name.log" | tail -n 1 | cut -d ' ' -f 2)
+    if [ -n "$verdict" ] && [ "$verdict" != PASS ]; then
+      open=$((open + 1))
+      opens+=("$name ($verdict)")
+      echo "OPEN $name ($((SECONDS - start)) s, SIGNOFF $verdict)"
+    else
+      passed=$((passed + 1))
+      echo "PASS $name ($((SECONDS - start)) s)"
+    fi
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -50,5 +60,8 @@ echo
 for name in "${failures[@]}"; do
   echo "failed: $name ($log/$name.log)"
 done
-echo "$passed passed, $failed failed"
+for name in "${opens[@]}"; do
+  echo "not signed off: $name"
+done
+echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]
