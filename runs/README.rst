@@ -306,6 +306,7 @@ run 31 in handoff_run31.txt. Runs 32 to 34, with the stream ports' register stag
 shimla_ref_layout.rst; their whole sign-offs top_full17 and top_full18 are in shimla_ref_signoff_14.txt and
 shimla_ref_signoff_15.txt, the kit's extra DRC rules on run 34's GDS in shimla_ref_signoff_16.txt, and the hand-off
 manifest of run 34 in handoff_run34.txt. The whole sign-offs on the testbench with the loaded-row pages, part_full14
-and top_full19, are in splat_bank_signoff_9.txt and shimla_ref_signoff_17.txt, and ``make signoff`` run as one
-command at 0c52025 in signoff_make_0c52025.txt.
+and top_full19, are in splat_bank_signoff_9.txt and shimla_ref_signoff_17.txt, the hand-off manifest that names them
+(same layouts and views, checksum for checksum) in handoff_run34_b.txt, and ``make signoff`` run as one command at
+0c52025 in signoff_make_0c52025.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.
