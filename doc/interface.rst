@@ -442,4 +442,6 @@ take at least 480 beats per 1,000 cycles over a whole page. The block must susta
 1. The cycle model gives at least 1.54 dots a cycle over the worst print line at ``ROWS_PER_CYCLE = 4`` with zero,
 typical and extreme misdirection (runs/throughput.rst). The block must perform as that model does, so the testbench
 holds its full pages to within 3% of the model's steady mean (1.568 dots a cycle at zero and 1.596 at typical
-misdirection).
+misdirection). That holds on the testbench's own page; on other nozzle tables at typical misdirection the RTL runs up
+to 9.6% faster than the model on the same table (runs/bench_runs.rst, Probe: other seeds), so the rule is not met in
+general and stands open.

@@ -200,3 +200,76 @@ Bench time on this session's host, each run one after another from the sign-off'
 The pages add 277 us of simulated time, 3,723 to 4,000 us in all. On the previous session's host the bench ran at
 70 to 79 us a second, where it would take about 57 s; the 40 s target therefore holds on this host and not on that
 one (signoff/pending, bench-time).
+
+Probe: other seeds of the workload page
+---------------------------------------
+
+The testbench takes ``+seed=N`` (default 1, the only seed that the sign-off runs). The five runs of top_full19's
+build were run with seeds 2 to 11 (``+test=NAME +seed=N``, one after another per seed, 12 at a time). Every run
+passed but the workload run, which failed for 9 of the 10 seeds on one check alone: its full-coverage page at
+typical misdirection ran more than 3% faster than the cycle model's 1,596 dots a kilocycle. The zero-misdirection
+page gave 1,569 for every seed.
+
+To tell the page from the model, the typical nozzle table that each seed draws was written out by a copy of the
+bench (a testbench may not write files, so this copy is not committed) and given to the cycle model
+(model/throughput.py, 64 lines, ``ROWS_PER_CYCLE = 4``, 8-beat FIFOs) in place of its own draw:
+
+.. list-table:: Dots a kilocycle at typical misdirection, same nozzle table
+   :header-rows: 1
+
+   * - seed
+     - cycle model
+     - RTL (window, lines 8 to 14)
+     - RTL over model
+   * - 1
+     - 1,590
+     - 1,622
+     - +2.0%
+   * - 2
+     - 1,595
+     - 1,684
+     - +5.6%
+   * - 3
+     - 1,591
+     - 1,613
+     - +1.4%
+   * - 4
+     - 1,592
+     - 1,683
+     - +5.7%
+   * - 5
+     - 1,593
+     - 1,668
+     - +4.7%
+   * - 6
+     - 1,591
+     - 1,736
+     - +9.1%
+   * - 7
+     - 1,585
+     - 1,737
+     - +9.6%
+   * - 8
+     - 1,587
+     - 1,729
+     - +8.9%
+   * - 9
+     - 1,580
+     - 1,682
+     - +6.5%
+   * - 10
+     - 1,586
+     - 1,734
+     - +9.3%
+   * - 11
+     - 1,590
+     - 1,738
+     - +9.3%
+
+The model's own draws give 1,578 to 1,602 over seeds 1 to 12 and 1,568 at zero misdirection for every seed. So the
+model and the RTL agree at zero misdirection, and at typical misdirection the RTL is 1.4% to 9.6% faster than the
+model on the same table, by an amount that the table decides and the model does not show. The bench's two-sided
+check against 1,596 holds only because its seed-1 table sits at +2.0%. The RTL still exceeds the 1,250 floor on
+every table, and no seed failed a data or protocol check. The cause, a difference between the RTL's arbitration
+and the model's, was not found this session, so the rule that the block performs as the model does (within 3%) is
+met on the bench's page and not in general. signoff/pending lists it under bench-model.
