@@ -276,9 +276,9 @@ met on the bench's page and not in general. signoff/pending lists it under bench
 
 One difference was found. The model holds one request register a path and loads a lane's next dot only when every
 register that the dot needs is empty, while the RTL's ``lane_path`` keeps a spare entry behind its request register
-and loads when each path held at most one request at the last edge. A copy of the model with that second entry
-(not committed) gives 1,654, 1,675, 1,670 and 1,674 on the tables of seeds 1, 3, 7 and 10, against the RTL's 1,622,
+and loads when each path held at most one request at the last edge. A copy of the model with that second entry (not
+committed) gives 1,654, 1,675, 1,670 and 1,674 on the tables of seeds 1, 3, 7 and 10, against the RTL's 1,622,
 1,613, 1,737 and 1,734, and still 1,568 at zero misdirection. The missing entry thus accounts for most of the mean
-gap, about 5% of the 6.6% by which the RTL leads over seeds 1 to 11, but not for the RTL's spread from table to table, which the model's age handling
-(exact tags, where the RTL has eight saturating age classes) or the lanes' pipeline ahead of the request registers
-may explain. The committed model and its figures are unchanged.
+gap, about 5% of the 6.6% by which the RTL leads over seeds 1 to 11, but not for the RTL's spread from table to
+table, which the model's age handling (exact tags, where the RTL has eight saturating age classes) or the lanes'
+pipeline ahead of the request registers may explain. The committed model and its figures are unchanged.
