@@ -286,9 +286,11 @@ pipeline ahead of the request registers may explain. The committed model and its
 The RTL's line times, which the workload run prints, show where the spread comes from. Lines 4 to 7, before any row
 retires, settle at one time each, and lines 8 to 12, with a row retired every second line, settle at another, but
 the two differ from table to table in either direction: 2,281 then about 2,560 cycles a line with seed 1, 2,544 then
-about 2,570 with seed 3, and 2,534 then about 2,340 with seed 7. The model settles at about 2,580 for every table. So
-the RTL falls into steady states that the model does not reproduce, a few percent apart, which the arbitration's
-phase between lanes may decide. A copy of the model with the RTL's eight saturating age classes on top of the spare
-entry gave the same figures as with the spare entry alone. Lines 13 to 17, whose footprints start to fall below the
-page's last row, run faster than lines 8 to 12 with seeds 1 and 3 but not with seed 7, and the window takes in lines
-13 and 14.
+about 2,570 with seed 3, and 2,534 then about 2,340 with seed 7. The model settles at about 2,580 for every table.
+So the RTL falls into steady states a few percent apart that the model does not reproduce. They do not depend on the
+page's history: with ``dot_valid`` offered in 60%, 80% or 95% of cycles until line 4 and in every cycle after it (a
+copy of the bench, not committed), lines 8 to 12 took exactly the same cycles as before at seeds 1, 3 and 7. Each
+table thus fixes one steady state in the RTL. A copy of the model with the RTL's eight saturating age classes on top
+of the spare entry gave the same figures as with the spare entry alone. Lines 13 to 17, whose footprints start to
+fall below the page's last row, run faster than lines 8 to 12 with seeds 1 and 3 but not with seed 7, and the window
+takes in lines 13 and 14.
