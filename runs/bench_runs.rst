@@ -208,7 +208,9 @@ The testbench takes ``+seed=N`` (default 1, the only seed that the sign-off runs
 build were run with seeds 2 to 11 (``+test=NAME +seed=N``, one after another per seed, 12 at a time). Every run
 passed but the workload run, which failed for 9 of the 10 seeds on one check alone: its full-coverage page at
 typical misdirection ran more than 3% faster than the cycle model's 1,596 dots a kilocycle. The zero-misdirection
-page gave 1,569 for every seed.
+page gave 1,569 for every seed. Seeds 12 to 41, run the same way, gave the same picture: every run but the workload
+passed at every seed, and the workload failed the 3% check alone in 29 of 30, at 1,620 to 1,745 dots a kilocycle. No
+seed from 2 to 41 failed a data, protocol, reset or table check.
 
 To tell the page from the model, the typical nozzle table that each seed draws was written out by a copy of the
 bench (a testbench may not write files, so this copy is not committed) and given to the cycle model
