@@ -296,3 +296,34 @@ table thus fixes one steady state in the RTL. A copy of the model with the RTL's
 of the spare entry gave the same figures as with the spare entry alone. Lines 13 to 17, whose footprints start to
 fall below the page's last row, run faster than lines 8 to 12 with seeds 1 and 3 but not with seed 7, and the window
 takes in lines 13 and 14.
+
+The gap follows the vertical misdirection. With the same copy of the bench, each seed's typical table was run with
+its dy set to 0 and, separately, with its dx set to 0, and the cycle model was given the same tables:
+
+.. list-table:: Dots a kilocycle, one axis of the typical tables
+   :header-rows: 1
+
+   * - seed
+     - dx only, RTL
+     - dx only, model
+     - dy only, RTL
+     - dy only, model
+   * - 1
+     - 1,574
+     - 1,571
+     - 1,711
+     - 1,585
+   * - 3
+     - 1,572
+     - 1,639
+     - 1,714
+     - 1,589
+   * - 7
+     - 1,578
+     - 1,570
+     - 1,712
+     - 1,588
+
+With horizontal misdirection alone the two agree at seeds 1 and 7 (seed 3's model figure stands apart), and with
+vertical misdirection alone the RTL is a steady 8% faster than the model at every seed. The model's handling of
+footprints whose rows differ from dot to dot is therefore where to look next.
