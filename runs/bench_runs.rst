@@ -325,5 +325,7 @@ its dy set to 0 and, separately, with its dx set to 0, and the cycle model was g
      - 1,588
 
 With horizontal misdirection alone the two agree at seeds 1 and 7 (seed 3's model figure stands apart), and with
-vertical misdirection alone the RTL is a steady 8% faster than the model at every seed. The model's handling of
-footprints whose rows differ from dot to dot is therefore where to look next.
+vertical misdirection alone the RTL is a steady 8% faster than the model at every seed. The trial copy with the
+spare entry gives 1,578, 1,577 and 1,581 with dx alone, within 0.4% of the RTL, but 1,633, 1,624 and 1,630 with dy
+alone, still about 5% short. The model's handling of footprints whose rows differ from dot to dot is therefore where
+to look next.
