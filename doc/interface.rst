@@ -426,13 +426,23 @@ delay the decision on row r. The figure was measured in the testbench's ``sparse
 first 32 beats.
 
 The rule holds on a loaded block as well, wherever the requests of line 2r+8 use other bank ports than those of the
-earlier lines that still wait: two pages that differ only in the drops of line 2r+8, fed alike, send row r at the
-same cycle. The time itself is then not fixed, since it depends on how long the earlier requests wait. Where requests
-of both lines meet at one bank port, the later line's request can be granted first once both have waited long enough
-for their age classes to saturate (oldest-first grants fall back to round-robin within a class), which delays the
-earlier request and so the row; no time is fixed for that case. The ``sparse_extreme`` run checks the rule on row 1
-of two further 11-line pages. Line 9 ends with 16 beats whose drops all fall in banks 0 and 1, and line 10 follows at
-once, its first 64 beats firing every nozzle whose drops fall in banks 2 and 3 in one page and no nozzle in the other.
+earlier lines that still wait: two pages that differ only in the drops of line 2r+8, fed alike from the same state
+(each after a core reset), send row r at the same cycle. The time itself is then not fixed, since it depends on how
+long the earlier requests wait. The state matters because round-robin grants among requests of one age class start
+where the previous page left them: two identical loaded pages run one after the other sent row 1 at 49 and 50 cycles
+(runs/bench_runs.rst, Probe: pages from one state). Where requests of both lines meet at one bank port, the later
+line's request can be granted first once both have waited long enough for their age classes to saturate
+(oldest-first grants fall back to round-robin within a class), which delays the earlier request and so the row; no
+time is fixed for that case. The ``sparse_extreme`` run checks the rule on row 1 of two pairs of further 11-line
+pages, each page after a core reset:
+
+* Line 9 ends with 16 beats whose drops all fall in banks 0 and 1, and line 10 follows at once, its first 64 beats
+  firing every nozzle whose drops fall in banks 2 and 3 in one page and no nozzle in the other.
+* Line 9 ends with 32 beats whose drops fall in banks 2 and 3 on camera row 5. Lane 1 fires every such nozzle with
+  footprints on rows 2 to 5, and the other lanes fire 30% of theirs with footprints on row 5 alone, so lane 1's
+  requests of line 9 are the last to leave. Line 10 follows at once in banks 0 and 1 in one page, lane 1's footprints
+  on rows 4 and 5 and the other lanes' on row 5, so that lane 1's requests of line 10 queue on row 5 while its last
+  requests of line 9 still wait, and no nozzle fires in the other page.
 
 A lane takes at most one dot a cycle, so the block sustains at most one beat every two cycles (four dots a cycle), and
 its 16 bank ports, with up to eight words a dot, bound it near two dots a cycle. A single lane whose nozzles all fire

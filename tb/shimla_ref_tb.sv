@@ -1181,13 +1181,15 @@ module shimla_ref_tb;
     sparse_page();
     same_word_pages();
     loaded_row_pages();
+    lane_tail_pages();
   endtask
 
-  // Row 1 of two 11-line pages that differ only in line 10. Line 9 ends with 16 beats whose drops all fall in banks 0
-  // and 1, and the page goes on at once with line 10, whose first 64 beats carry drops in banks 2 and 3 in one page
-  // and none in the other. The requests of line 9 still wait in the crossbar and the lanes when line 10's arrive, and
-  // the two lines meet on no bank port, so the interface's rule that line 2r+8 never delays row r fixes one time for
-  // both pages. Every nozzle has dy = -16, four lines up, so that line 10's footprints reach camera rows 2 to 5.
+  // Row 1 of two 11-line pages that differ only in line 10, each after a core reset, so that both pages start from
+  // one state. Line 9 ends with 16 beats whose drops all fall in banks 0 and 1, and the page goes on at once with line
+  // 10, whose first 64 beats carry drops in banks 2 and 3 in one page and none in the other. The requests of line 9
+  // still wait in the crossbar and the lanes when line 10's arrive, and the two lines meet on no bank port, so the
+  // interface's rule that line 2r+8 never delays row r fixes one time for both pages. Every nozzle has dy = -16, four
+  // lines up, so that line 10's footprints reach camera rows 2 to 5.
   int bank_class [4096];                // 1: banks 0 and 1, 2: banks 2 and 3, 0: neither
 
   task automatic loaded_row_pages();
@@ -1223,6 +1225,12 @@ module shimla_ref_tb;
     for (int busy = 0; busy < 2; busy++) begin
       int page;
       Random pick;
+      repeat (20) @(posedge clk);
+      rst_n = 1'b0;
+      #(RESET_LENGTH);
+      rst_n = 1'b1;
+      wait_ready();
+      apb_write(ADDR_LINES, 32'(lines));
       pick = new(77);
       begin_page(lines);
       page = page_first.size() - 1;
@@ -1257,6 +1265,120 @@ module shimla_ref_tb;
     if (latency[0] < 0 || latency[1] < 0) fail("bench: row 1 of the loaded pages was not measured");
     else if (latency[0] != latency[1])
       fail($sformatf("row 1 offered %0d cycles after line 9 with line 10 empty and %0d with it firing", latency[0], latency[1]));
+  endtask
+
+  // Row 1 of two more 11-line pages that differ only in line 10, each after a core reset, so that both pages start
+  // from one state. Line 9 ends with 32 beats whose drops all fall in banks 2 and 3 on camera row 5: lane 1 fires every
+  // such nozzle with footprints four rows deep (rows 2 to 5), the other lanes fire 30% of theirs with footprints on row
+  // 5 alone. So lane 1 carries the most of row 5's load in banks 2 and 3 and its requests of line 9 are the last to
+  // leave. Line 10 follows at once in banks 0 and 1, lane 1 with footprints on rows 4 and 5, the other lanes on row 5
+  // alone, and so lane 1's requests of line 10 queue on row 5 while those of line 9 still wait. The two lines meet on
+  // no bank port, so the interface's rule gives both pages one time for row 1. The nozzle table and the drops are drawn
+  // with fixed seeds.
+  task automatic lane_tail_pages();
+    int lines;
+    int latency [2];
+    int dy9 [4];
+    int dy10 [4];
+    int fire9 [4];
+    int start10 [4];
+    int kind [4096];                    // 1: line 9's drops, 2: line 10's drops, 0: neither
+    Random draw;
+    lines = 11;
+    // Line 9 (camera row of footprint row 0 is floor((36 + dy) / 8) - 1): dy 12 gives row 5, -8 rows 2 to 5. Line
+    // 10 (floor((40 + dy) / 8) - 1): dy 8 gives row 5, 0 rows 4 and 5. Pages have ceil(11/2) = 6 rows.
+    dy9 = '{12, -8, 12, 12};
+    dy10 = '{8, 0, 8, 8};
+    fire9 = '{30, 100, 30, 30};
+    start10 = '{3, 0, 0, 0};
+    draw = new(821531958);
+    for (int n = 0; n < NOZZLES; n++) begin
+      int lane;
+      kind[n] = 0;
+      if (n >= 512 && n < 3584) continue;
+      lane = n % 4;
+      tables.nozzle[n] = tables.entry(0, n < 512 ? dy10[lane] : dy9[lane], 40);
+      // c0 = floor((4n+dx)/8) - 1 is the footprint's first column, g = floor(c0/4) its word group and o = c0 mod 4 its
+      // offset, so the drop writes word g and, with o above 0, word g+1. Line 9's nozzles take g mod 4 = 2 with o above
+      // 0 (banks 2 and 3). Line 10's take g mod 4 = 0 with o above 0 (banks 0 and 1) in lanes 1 and 2, o = 0 with g
+      // mod 4 in 0 to 1 in lane 0, and o = 0 with g mod 4 = 0 in lane 3.
+      for (int t = 0; t < 256 && kind[n] == 0; t++) begin
+        int dx;
+        int c0;
+        int g;
+        int o;
+        bit fits;
+        dx = draw.range(-16, 15);
+        c0 = ((4 * n + dx) >>> 3) - 1;
+        if (c0 < 0) continue;
+        g = c0 / 4;
+        o = c0 % 4;
+        if (n >= 512) fits = o != 0 && g % 4 == 2;
+        else if (lane == 0) fits = o == 0 && g % 4 inside {0, 1};
+        else if (lane == 3) fits = o == 0 && g % 4 == 0;
+        else fits = o != 0 && g % 4 == 0;
+        if (fits) begin
+          kind[n] = n < 512 ? 2 : 1;
+          tables.nozzle[n] = tables.entry(dx, n < 512 ? dy10[lane] : dy9[lane], 40);
+        end
+      end
+    end
+    load_nozzles(0, 31);
+    load_nozzles(224, 255);
+    dot_valid_percent = 100;
+    ref_ready_percent = 100;
+
+    for (int busy = 0; busy < 2; busy++) begin
+      int page;
+      Random pick;
+      Random fire;
+      repeat (20) @(posedge clk);
+      rst_n = 1'b0;
+      #(RESET_LENGTH);
+      rst_n = 1'b1;
+      wait_ready();
+      apb_write(ADDR_LINES, 32'(lines));
+      latency_busy_rows.delete();
+      latency_busy_rows.push_back(1);
+      latency_loaded_row = 1;
+      pick = new(77);
+      fire = new(437164817);
+      begin_page(lines);
+      page = page_first.size() - 1;
+      for (int line = 0; line < lines; line++) begin
+        for (int b = 0; b < BEATS; b++) begin
+          logic [15:0] beat;
+          beat = (b < 64 || b >= 448) ? pick.beat(8, 15, 0, 4095, b, 3) : 16'h0;
+          if (line == 9 && b >= BEATS - 32) begin
+            beat = 16'h0;
+            for (int j = 0; j < 8; j++)
+              if (kind[8 * b + j] == 1 && fire.below(100) < fire9[j % 4]) beat[2 * j +: 2] = 2'd1;
+          end
+          if (line == 10 && b < 61) begin
+            beat = 16'h0;
+            for (int j = 0; j < 8; j++)
+              if (kind[8 * b + j] == 2 && busy && b >= start10[j % 4]) beat[2 * j +: 2] = 2'd3;
+          end
+          if (b == BEATS - 1 && line != 9 && latency_row_of(page, line * BEATS + b) >= 0) beat = 16'h0;
+          beat_store.push_back(beat);
+        end
+      end
+      finish_page();
+      latency_page = page;
+      latency_loaded = -1;
+      start_page();
+      wait_streamed(page + 1);
+      latency_page = -1;
+      latency[busy] = latency_loaded;
+      if (busy) note($sformatf("lane tail: row 1 offered %0d cycles after line 9 ended, line 10 firing", latency_loaded));
+      else note($sformatf("lane tail: row 1 offered %0d cycles after line 9 ended, line 10 empty", latency_loaded));
+    end
+    latency_loaded_row = -1;
+    latency_busy_rows.delete();
+    if (latency[0] < 0 || latency[1] < 0) fail("bench: row 1 of the lane tail pages was not measured");
+    else if (latency[0] != latency[1])
+      fail($sformatf("lane tail: row 1 offered %0d cycles after line 9 with line 10 empty and %0d with it firing",
+                     latency[0], latency[1]));
   endtask
 
   task automatic sparse_page();
