@@ -201,6 +201,95 @@ The pages add 277 us of simulated time, 3,723 to 4,000 us in all. On the previou
 70 to 79 us a second, where it would take about 57 s; the 40 s target therefore holds on this host and not on that
 one (signoff/pending, bench-time).
 
+Lane tail pages
+---------------
+
+Survivor 9 of the top's draw, the spare-entry compare of lane 1's path 2 held at 1 (``lane_path.sv`` line 105),
+holds lane 1's line count back while that path's spare entry is full. It moves row r only if the path's spare holds
+requests of line 2r+8 when the lane's last request of line 2r+7 leaves its paths, and stays full until every slot has
+let line 2r+7 go. The loaded-row pages never met that (see above). This time the search ran on a copy of the bench
+and the RTL outside the repository: the mutant as a run-time switch in lane 1's path 2, probes on the lane's paths,
+the crossbar's slots and the retire unit, and a page generator with knobs for each lane's camera rows, bank classes,
+firing rates and first and last firing beats in lines 9 and 10. Of 2,544 random variants, 18 had the spare full at
+that moment, and in none did it stay full long enough: in the best, it emptied one cycle too early. A first local
+search (26 rounds of 14 variants) made no progress, partly because a fault in the copy's generator let its defaults
+override some knobs. The probes then pointed to a page where lane 1 alone carries the last of line 9 (the other lanes
+fire line 9 sparsely on row 5, lane 1 fully on rows 2 to 5) and the other lanes already queue line 10 on lane 1's row
+5 port; a second local search from that page found, in its 14th round of 14 variants, one where the mutant sends row 1
+a cycle late. At ceb811c that page pair joins the ``sparse_extreme`` run (doc/interface.rst, Latency and throughput):
+
+- line 9 ends with 32 beats in banks 2 and 3 on camera row 5: lane 1 fires every such nozzle with footprints on
+  rows 2 to 5 (dy -8), lanes 0, 2 and 3 fire 30% of theirs with footprints on row 5 alone (dy 12), all at size 1;
+- line 10 follows at once; in one page its first 61 beats fire at size 3 in banks 0 and 1, lane 1 on rows 4 and 5
+  (dy 0, two words), the others on row 5 (dy 8; lane 0 one word in bank 0 or 1 from beat 3, lane 2 two words, lane 3
+  one word in bank 0); the other page carries no drop there;
+- the nozzle table's dx values and the drops come from fixed seeds of the bench's own generator.
+
+The design sends row 1 40 cycles after the beat that ends line 9 in both pages; the mutant sends it at 41 in the page
+whose line 10 fires.
+
+Probe: pages from one state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same copy of the bench showed that the two pages of a pair need not start from one state. With another set of
+knobs, two identical pages without line 10's drops, run one after the other, sent row 1 49 and 50 cycles after line
+9; with a core reset before each, both sent it at 49, and so did the pair that differs in line 10. Round-robin grants
+among requests of one age class start where the previous page left them, so a page that follows another can be a
+cycle apart from one that follows a reset. Both pairs of the ``sparse_extreme`` run now start each page after a core
+reset, and the interface states the rule for pages fed alike from the same state. The first pair's figures do not
+move: 56 against 56 for the design, 56 against 65 for mutant 30 (58 before the resets).
+
+Sign-off
+~~~~~~~~
+
+On the mutated netlist of top_full19's draw, before the pages went in, the changed bench passed the design and failed
+mutant 9 (40 against 41) and mutant 30 (first pair, 56 against 65). The whole sign-offs on this bench (run 34's
+layouts) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - mutants, all
+     - mutants, control
+   * - splat_bank (part_full15, ceb811c)
+     - SIGNOFF PASS
+     - 27 of 30, survivors 0, 18, 23 as before
+     - 18 of 20, survivors 109, 111
+   * - shimla_ref (top_full20, ceb811c)
+     - SIGNOFF FAIL on the pending row alone: nothing failed under shimla_ref:mutants:all
+     - 26 of 30 (86.7% against 85), survivors 5, 7, 8, 14
+     - 18 of 20, survivors 107, 109
+   * - shimla_ref (top_full21, b376229, the row removed)
+     - SIGNOFF PASS
+     - 26 of 30, survivors 5, 7, 8, 14
+     - 18 of 20, survivors 107, 109
+
+The four survivors at the top stay without a test, for these reasons (they stood in ``signoff/pending`` until
+b376229):
+
+- 5, the bank port's input_valid without reset (``bank_port.sv`` line 26): it differs only while the partition is in
+  reset, and the top's output registers hold op_valid at 0 through the same reset and for 8 cycles after it.
+- 7, pop_read held at 0 in a slot's head select after a pop (``xbar_slot.sv`` line 68): a pop that moves the read
+  pointer to entry 1 has just emptied entry 0, and entry 0 is loaded in that cycle only when the slot was empty or
+  full, when no pop or no push can happen, so no reachable state shows it.
+- 8, the nozzle table read enable (``lane_fetch.sv`` line 106): its extra reads land on or after the edge that
+  captures the word a dot needs, and no register takes them; an APB write meets them only as a write-through on the
+  macro's output, which no register takes either.
+- 14, path 6's line-tag bit 1 ignored in lane 1's pending lines (``lane_requests.sv`` line 125): lane 1 may count a
+  line while its request still waits in that path, but the request waits there only behind a full slot, whose older
+  entries hold the retire unit back until the request itself is in the slot; the gap would need a slot to hold a
+  request of line 2r+4 after every lane has passed line 2r+7, which row r-1's decision rules out.
+
+The proofs that would set them aside time out on this design at the 20 s of CPU that each proof gets.
+
+Bench time, each run one after another from top_full21's build on this session's idle host: reset_both 1.2 s,
+sparse_extreme 10.1 s, tables 2.2 to 2.3 s, workload 18.9 to 20.0 s and zero_misdirection 5.8 s, 38.4 and 39.5 s in
+all against 40 s. The lane tail pages and the resets add about 2.5 s to sparse_extreme (7.6 s at top_full19) and
+about 285 us of simulated time. On the previous session's slower host (70 to 79 us a second) the five runs would take
+about 61 s (signoff/pending, bench-time).
+
 Probe: other seeds of the workload page
 ---------------------------------------
 
