@@ -5,9 +5,10 @@ Shimla-REF goes into the chip as one hard block, ``shimla_ref``, of 3,401.28 x 2
 ``splat_bank`` partitions and all 28 SRAMs, so the chip places one macro and sees none of the partitions. Port and
 register behaviour is given in doc/interface.rst.
 
-The block is not signed off. The partition gives SIGNOFF PASS, while the top stands open on its mutant score alone
-(top_full18 and top_full19, run 34). The README and ``signoff/pending`` hold the figures. The kit's extra DRC rules, which the top's
-sign-off leaves out, pass on run 34's GDS in a run of their own (862 rules, no marker).
+Both levels give SIGNOFF PASS on run 34's layouts: the partition in part_full15 and the top in top_full21, whose
+hand-off manifest is runs/handoff_run34_c.txt. The README and ``signoff/pending`` hold the figures and the items
+still open. The kit's extra DRC rules, which the top's sign-off leaves out, pass on run 34's GDS in a run of their
+own (862 rules, no marker).
 
 Views
 -----
@@ -123,5 +124,4 @@ tied off.
 Open items
 ----------
 
-* Top sign-off: the mutant score (25 of 30 against 26, top_full19) stands open; every other check passes on run 34.
 * The IR figures were fed at the block's pins, not at the chip's bumps or pads.

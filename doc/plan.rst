@@ -866,3 +866,8 @@ After the stream ports' register stages the bench gained a second check, at 16aa
 only in line 10's drops, on other bank ports than line 9's, send row 1 at the same cycle. It catches one of the six
 survivors, and the top's score is 25 of 30 against 26 (top_full19; runs/bench_runs.rst, Loaded-row pages). The
 partition passes its whole sign-off on the same bench (part_full14).
+
+At ceb811c the bench gained a second pair of such pages, in which lane 1 carries the last requests of line 9 while
+its requests of line 10 queue on another port, and both pairs now start each page from a core reset. The pair catches
+the spare-entry compare of a lane's request path, the top's score is 26 of 30, and both levels give SIGNOFF PASS on
+run 34's layouts (top_full21 and part_full15; runs/bench_runs.rst, Lane tail pages).
