@@ -233,11 +233,21 @@ Probe: pages from one state
 
 The same copy of the bench showed that the two pages of a pair need not start from one state. With another set of
 knobs, two identical pages without line 10's drops, run one after the other, sent row 1 49 and 50 cycles after line
-9; with a core reset before each, both sent it at 49, and so did the pair that differs in line 10. Round-robin grants
-among requests of one age class start where the previous page left them, so a page that follows another can be a
-cycle apart from one that follows a reset. Both pairs of the ``sparse_extreme`` run now start each page after a core
+9; with a core reset before each, both sent it at 49, and so did the pair that differs in line 10. The cause was not
+isolated: the arbiters' round-robin pointers and the slots' pointers keep their values from one page to the next and
+are candidates, as is the phase below. Both pairs of the ``sparse_extreme`` run now start each page after a core
 reset, and the interface states the rule for pages fed alike from the same state. The first pair's figures do not
 move: 56 against 56 for the design, 56 against 65 for mutant 30 (58 before the resets).
+
+A reset does not fix the phase, though. START crosses from the APB clock, so a page's first beat is taken a varying
+number of cycles after the reset's release, and the crossbar moves its age reference every second cycle. On
+ceb811c's bench the design's pages started 343 and 342 cycles after the reset (first pair) and 343 and 344 (lane tail
+pairs), and sent row 1 at equal times. Mutant 1 of top_full21's draw, the same-lane tie between two heads inverted
+(``xbar.sv`` line 85), failed both pairs with first beats 343 and 338 cycles after the reset (68 against 67, 41
+against 40). A trial that ended each twin page by a core reset once row 1 had moved, to save simulated time, gave
+every page 343 cycles; there mutant 1 sent row 1 at 68 and 68, 41 and 41, and passed. So that catch rests on the two
+pages starting at different phases, a difference that the design does not show on these pages; the trial was not
+kept. Whether the design's row time can depend on that phase on other pages was not searched.
 
 Sign-off
 ~~~~~~~~
