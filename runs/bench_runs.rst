@@ -245,9 +245,12 @@ ceb811c's bench the design's pages started 343 and 342 cycles after the reset (f
 pairs), and sent row 1 at equal times. Mutant 1 of top_full21's draw, the same-lane tie between two heads inverted
 (``xbar.sv`` line 85), failed both pairs with first beats 343 and 338 cycles after the reset (68 against 67, 41
 against 40). A trial that ended each twin page by a core reset once row 1 had moved, to save simulated time, gave
-every page 343 cycles; there mutant 1 sent row 1 at 68 and 68, 41 and 41, and passed. So that catch rests on the two
-pages starting at different phases, a difference that the design does not show on these pages; the trial was not
-kept. Whether the design's row time can depend on that phase on other pages was not searched.
+every page 343 cycles; there mutant 1 sent row 1 at 68 and 68, 41 and 41, and passed the run. So that run's catch
+rests on the two pages starting at different phases, a difference that the design does not show on these pages; the
+trial was not kept. Mutant 1 also fails the workload run, which the sign-off did not reach for it: 1,668 dots a
+kilocycle against the model's 1,596, and a wrong reference word (page 2, row 0, group 1: cf97ffff for d297ffff), on
+ceb811c's bench with top_full19's mutated netlist; it passes zero_misdirection, tables and reset_both. Whether the
+design's row time can depend on the starting phase on other pages was not searched.
 
 Sign-off
 ~~~~~~~~
