@@ -1184,6 +1184,24 @@ module shimla_ref_tb;
     lane_tail_pages();
   endtask
 
+  // A twin page is compared on one row. Once that row's words have moved, a core reset ends the page, which saves
+  // streaming the rest of it; the next page starts from a reset in any case.
+  task automatic end_page_after_row(int page, int row);
+    longint start;
+    start = cycle;
+    while (expect_page.size() != 0 && expect_page[0] == page && expect_index[0] < (row + 1) * 512) begin
+      @(posedge clk);
+      if (cycle - start > 200000) begin
+        fail($sformatf("row %0d of page %0d never moved", row, page));
+        finish_run();
+      end
+    end
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
+
   // Row 1 of two 11-line pages that differ only in line 10, each after a core reset, so that both pages start from
   // one state. Line 9 ends with 16 beats whose drops all fall in banks 0 and 1, and the page goes on at once with line
   // 10, whose first 64 beats carry drops in banks 2 and 3 in one page and none in the other. The requests of line 9
@@ -1254,7 +1272,7 @@ module shimla_ref_tb;
       latency_page = page;
       latency_loaded = -1;
       start_page();
-      wait_streamed(page + 1);
+      end_page_after_row(page, 1);
       latency_page = -1;
       latency[busy] = latency_loaded;
       if (busy) note($sformatf("row 1 offered %0d cycles after line 9 ended, line 10 firing", latency_loaded));
@@ -1367,7 +1385,7 @@ module shimla_ref_tb;
       latency_page = page;
       latency_loaded = -1;
       start_page();
-      wait_streamed(page + 1);
+      end_page_after_row(page, 1);
       latency_page = -1;
       latency[busy] = latency_loaded;
       if (busy) note($sformatf("lane tail: row 1 offered %0d cycles after line 9 ended, line 10 firing", latency_loaded));
