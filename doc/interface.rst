@@ -433,11 +433,12 @@ and 50 cycles, and at 49 both when each followed a core reset. The cause was not
 pointers and slot pointers, which a page end leaves where they are, are candidates. Nor does a reset fix the phase:
 START reaches the core a varying number of cycles after the reset, as the two clocks drift, and the crossbar moves its
 age reference every second cycle. The design sent row 1 at equal times with first beats 342 and 343 cycles after the
-reset, but no such bound is stated (runs/bench_runs.rst, Probe: pages from one state). Where requests of both lines
-meet at one bank port, the later line's request can be granted first once both have waited long enough for their age
-classes to saturate (oldest-first grants fall back to round-robin within a class), which delays the earlier request
-and so the row; no time is fixed for that case. The ``sparse_extreme`` run checks the rule on row 1 of two pairs of
-further 11-line pages, each page after a core reset:
+reset; the bench now ends each twin page by a core reset once row 1 has moved, and its pages then all start 343 cycles
+after their reset. No bound on that phase is stated (runs/bench_runs.rst, Probe: pages from one state). Where requests
+of both lines meet at one bank port, the later line's request can be granted first once both have waited long enough
+for their age classes to saturate (oldest-first grants fall back to round-robin within a class), which delays the
+earlier request and so the row; no time is fixed for that case. The ``sparse_extreme`` run checks the rule on row 1 of
+two pairs of further 11-line pages, each page after a core reset and ended by one once row 1 has moved:
 
 * Line 9 ends with 16 beats whose drops all fall in banks 0 and 1, and line 10 follows at once, its first 64 beats
   firing every nozzle whose drops fall in banks 2 and 3 in one page and no nozzle in the other.

@@ -870,4 +870,6 @@ partition passes its whole sign-off on the same bench (part_full14).
 At ceb811c the bench gained a second pair of such pages, in which lane 1 carries the last requests of line 9 while
 its requests of line 10 queue on another port, and both pairs now start each page from a core reset. The pair catches
 the spare-entry compare of a lane's request path, the top's score is 26 of 30, and both levels give SIGNOFF PASS on
-run 34's layouts (top_full21 and part_full15; runs/bench_runs.rst, Lane tail pages).
+run 34's layouts (top_full21 and part_full15; runs/bench_runs.rst, Lane tail pages). Since a051ba0 each twin page
+also ends by a core reset once row 1 has moved, so that the pages of a pair start at one phase; both levels pass
+again on that bench (top_full22 and part_full16).

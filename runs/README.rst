@@ -324,6 +324,24 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 433
      - 0 (0)
      - run 34's layout; mutants 26 of 30 and 18 of 20; the design's first SIGNOFF PASS at the top
+   * - splat_bank part_full16
+     - splat_bank
+     - whole sign-off on the testbench whose twin pages end once row 1 has moved (a051ba0), PASS
+     - +0.099
+     - 0
+     - +0.064
+     - 0
+     - 0 (0)
+     - the layout of part_full12; mutants 27 of 30 as before
+   * - shimla_ref run 34, top_full22
+     - shimla_ref
+     - whole sign-off on the same testbench (a051ba0), PASS
+     - +0.071 (sign-off)
+     - 0
+     - +0.061
+     - 433
+     - 0 (0)
+     - run 34's layout; mutants 26 of 30 and 18 of 20; mutant 1 now caught by the workload run
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna
@@ -337,5 +355,7 @@ and top_full19, are in splat_bank_signoff_9.txt and shimla_ref_signoff_17.txt, t
 (same layouts and views, checksum for checksum) in handoff_run34_b.txt, and ``make signoff`` run as one command at
 0c52025 in signoff_make_0c52025.txt. The whole sign-offs on the testbench with the lane tail pages, part_full15 and
 top_full21, are in splat_bank_signoff_10.txt and shimla_ref_signoff_18.txt, and the hand-off manifest that names them
-in handoff_run34_c.txt.
+in handoff_run34_c.txt; those on the final testbench (a051ba0), part_full16 and top_full22, in
+splat_bank_signoff_11.txt and shimla_ref_signoff_19.txt, and the hand-off manifest that names them in
+handoff_run34_d.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.

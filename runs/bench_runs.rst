@@ -244,13 +244,37 @@ number of cycles after the reset's release, and the crossbar moves its age refer
 ceb811c's bench the design's pages started 343 and 342 cycles after the reset (first pair) and 343 and 344 (lane tail
 pairs), and sent row 1 at equal times. Mutant 1 of top_full21's draw, the same-lane tie between two heads inverted
 (``xbar.sv`` line 85), failed both pairs with first beats 343 and 338 cycles after the reset (68 against 67, 41
-against 40). A trial that ended each twin page by a core reset once row 1 had moved, to save simulated time, gave
-every page 343 cycles; there mutant 1 sent row 1 at 68 and 68, 41 and 41, and passed the run. So that run's catch
-rests on the two pages starting at different phases, a difference that the design does not show on these pages; the
-trial was not kept. Mutant 1 also fails the workload run, which the sign-off did not reach for it: 1,668 dots a
-kilocycle against the model's 1,596, and a wrong reference word (page 2, row 0, group 1: cf97ffff for d297ffff), on
-ceb811c's bench with top_full19's mutated netlist; it passes zero_misdirection, tables and reset_both. Whether the
-design's row time can depend on the starting phase on other pages was not searched.
+against 40). A trial that ended each twin page by a core reset once row 1 had moved gave every page 343 cycles
+(mutated netlist with no mutant on); there mutant 1 sent row 1 at 68 and 68, 41 and 41, and passed the run. So that
+catch rested on the two pages starting at different phases, a difference that the design does not show on these
+pages. Mutant 1 also fails the workload run, which the sign-off had not reached for it: 1,668 dots a kilocycle
+against the model's 1,596, and a wrong reference word (page 2, row 0, group 1: cf97ffff for d297ffff); it passes
+zero_misdirection, tables and reset_both.
+
+The trial is kept at a051ba0: each twin page now ends by a core reset once row 1's words have moved, so the pages
+of a pair start at one phase on this bench (the phase is not enforced; it comes out equal here), and the rest of
+each page, line 10 and rows 2 to 5, is no longer streamed. That saves about 57 us of simulated time (sparse_extreme
+1,083 us against 1,140). The whole sign-offs on this bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - mutants, all
+     - mutants, control
+   * - splat_bank (part_full16, a051ba0)
+     - SIGNOFF PASS
+     - 27 of 30, survivors 0, 18, 23 as before
+     - 18 of 20, survivors 109, 111
+   * - shimla_ref (top_full22, a051ba0)
+     - SIGNOFF PASS
+     - 26 of 30, survivors 5, 7, 8, 14; mutant 1 caught by the workload run, 9 and 30 by sparse_extreme
+     - 18 of 20, survivors 107, 109
+
+Bench time from top_full22's build, one run after another on this session's idle host: 38.6 and 38.8 s
+(sparse_extreme 9.7 to 9.8 s, workload 19.5 s). Whether the design's row time can depend on the starting phase on
+other pages was not searched.
 
 Sign-off
 ~~~~~~~~
