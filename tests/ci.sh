@@ -33,6 +33,12 @@ signoff_step() {
   step "$name" signoff run "$@" -j "$jobs" --out "build/signoff/ci.$name"
 }
 
+# DISK
+# A run that fills the disk fails late and in many steps at once (one landing did, at the top's equivalence copies),
+# so the free space is checked first, against a planted floor too.
+step disk-space bash tests/disk_space.sh build "${CI_MIN_FREE_GB:-10}"
+step disk-space-fault bash -c "! bash tests/disk_space.sh build 1000000"
+
 # FUNCTION
 # These checks read only the sources. They run in the background, one level after the other on function_jobs cores,
 # beside the flows below, and their verdicts are taken at the end like any other step's. A level whose verdict
@@ -94,6 +100,7 @@ step shimla_ref.function function_verdict shimla_ref.function
 step splat_bank.function function_verdict splat_bank.function
 
 echo
+echo "build/ holds $(du -sk build/ | awk '{printf "%.1f GB", $1 / 1048576}') at the end"
 for name in "${failures[@]}"; do
   echo "failed: $name (build/ci/$name.log)"
 done
