@@ -791,6 +791,14 @@ depth makes no difference between 4 and 8 beats. The RTL has 8 (``LANE_DEPTH``),
 commit 95d5c48. The full table and the command are in
 runs/throughput.rst.
 
+That model sizes the plan and is not the RTL's timing. It breaks ties round-robin over the 32 slots, holds one
+request a path and loads a dot straight from the lane FIFO, where the RTL breaks ties round-robin over the lanes,
+keeps a spare entry behind each request register and has seven pipeline stages between the FIFO and the paths. On
+typical tables the RTL ran 1.4% to 9.6% faster than it. The register model (``model/register_model.py``) follows the
+RTL's control path register by register, and gives the RTL's line times to the cycle, so the testbench's throughput
+checks are held to it (runs/bench_runs.rst, Register model). It covers full-coverage pages with ``dot_valid`` and
+``ref_ready`` held at 1.
+
 Model usage
 -----------
 
@@ -803,6 +811,10 @@ The models are plain Python 3 with NumPy and need no build step.
   alignment and bank mapping, one saturating word update at a time, and stops if that disagrees with the pixel
   model.
 * ``python3 model/throughput.py --lines 256 --threads 4`` prints the throughput table.
+* ``python3 model/register_model.py LOG`` runs the register model on the page that the testbench printed with
+  ``+print_nozzles`` or ``+tables_only`` and prints its line times and figure. ``make check-model`` holds the
+  testbench's expected figures to it, and ``make check-model-seeds`` runs the workload page of seeds 1 to 41 in RTL
+  against it.
 
 The case files are in ``$readmemh`` format, each with one comment line at the top.
 

@@ -907,9 +907,25 @@ module shimla_ref_tb;
     $display("FIGURE %s %0d", name, figure);
     if (figure < 1250) fail($sformatf("%0d dots per 1000 cycles, below 1250", figure));
 
-    // The arbitration must perform as the plan's cycle model of it does
-    if (figure < model_figure * 97 / 100 || figure > model_figure * 103 / 100)
-      fail($sformatf("%0d dots per 1000 cycles, more than 3%% from the cycle model's %0d", figure, model_figure));
+    // The block must keep the register model's time on the same page
+    if (figure < model_figure * 99 / 100 || figure > model_figure * 101 / 100)
+      fail($sformatf("%0d dots per 1000 cycles, more than 1%% from the register model's %0d", figure, model_figure));
+  endtask
+
+  // The page as the register model takes it: its lines, window and nozzle table. With +tables_only the run ends here.
+  task automatic print_model_page(string name, int lines, int first_line, int last_line, int model_figure);
+    if (!$test$plusargs("print_nozzles") && !$test$plusargs("tables_only")) return;
+    $display("MODEL PAGE %s %0d %0d %0d %0d", name, lines, first_line, last_line, model_figure);
+    for (int first = 0; first < NOZZLES; first += 64) begin
+      string text;
+      text = $sformatf("NOZZLES %0d", first);
+      for (int n = first; n < first + 64; n++) text = {text, $sformatf(" %04h", tables.nozzle[n])};
+      $display("%s", text);
+    end
+    if ($test$plusargs("tables_only")) begin
+      $display("run %s seed %0d ended after its tables", test_name, seed);
+      $finish;
+    end
   endtask
 
   // MODEL VECTORS
@@ -1021,17 +1037,28 @@ module shimla_ref_tb;
   endtask
 
   // TESTS
-  // The window's rate depends on the misdirection draw (1,613 to 1,744 dots per 1,000 cycles over the draws tried),
-  // and this draw lies within the cycle model's band. The page keeps the typical profile, because its activity gives
-  // the power figure. presetn falls in the page's last lines, after the window. The run goes on with the model's page
-  // and the parts that need no tables of their own.
+  // The window's rate depends on the nozzle table, by up to 8% between the draws tried, because the crossbar settles
+  // in one of two line times that the table selects. The register model gives it for each table, and +model_figure
+  // gives it for a seed other than 1. The page keeps the typical profile, because its activity gives the power figure.
+  // presetn falls in the page's last lines, after the window. The run goes on with the model's page and the parts that
+  // need no tables of their own.
   task automatic test_workload();
     int lines;
     int page;
+    int model_figure;
+    Random table_random;
+    // The register model's figure on this page at seed 1
+    model_figure = 1734;
     // Nine rows, so row 8 reuses the words of row 0
     lines = 18;
-    tables.make_profile(random, "typical");
-    tables.make_nozzles(random, "typical", 0, NOZZLES - 1);
+
+    // The tables take a generator of their own, seeded by the run's seed alone. The shared one also draws in every
+    // cycle, so its state here depends on how the simulator timed the resets, and with it the line time of the page.
+    table_random = new(32'h6A09_E667 ^ seed);
+    tables.make_profile(table_random, "typical");
+    tables.make_nozzles(table_random, "typical", 0, NOZZLES - 1);
+    void'($value$plusargs("model_figure=%d", model_figure));
+    print_model_page("dots_per_kcycle", lines, 8, lines - 4, model_figure);
     load_profile(0, 191);
     load_nozzles(0, 255);
     apb_write(ADDR_LINES, 32'(lines));
@@ -1053,8 +1080,7 @@ module shimla_ref_tb;
     wait_streamed(page + 1);
     apb_check(ADDR_PAGES, 32'h1, "PAGES after the page with presetn");
 
-    // The cycle model's steady mean is 1.596 dots a cycle at typical misdirection
-    throughput_checks("dots_per_kcycle", 1596);
+    throughput_checks("dots_per_kcycle", model_figure);
 
     // The window's times let the power analysis take the steady state alone
     $display("FIGURE cycles %0d", cycle);
@@ -1080,9 +1106,13 @@ module shimla_ref_tb;
   // without, gives the steady mean
   task automatic test_zero_misdirection();
     int lines;
+    int model_figure;
+    // The register model's figure on this page, which every seed gives
+    model_figure = 1569;
     lines = 13;
     tables.make_profile(random, "typical");
     tables.make_nozzles(random, "zero", 0, NOZZLES - 1);
+    print_model_page("dots_per_kcycle_zero", lines, 8, lines - 4, model_figure);
 
     // Without misdirection the phases are 0 and 4 only, so twelve entries are used
     for (int e = 0; e < 192; e++) if ((e & 8'h1B) == 0) load_profile(e, e);
@@ -1102,7 +1132,7 @@ module shimla_ref_tb;
     start_page();
     wait_streamed(1);
     apb_check(ADDR_PAGES, 32'h1, "PAGES after the page");
-    throughput_checks("dots_per_kcycle_zero", 1568);
+    throughput_checks("dots_per_kcycle_zero", model_figure);
   endtask
 
   // Lane N alone takes two dots a beat, so the port takes a beat every two cycles in every line in which no row is

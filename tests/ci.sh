@@ -71,6 +71,7 @@ function_verdict() {
   return "$status"
 }
 step checks-sim make checks-sim
+step model-check make check-model
 step slot-age make check-slot-age
 
 # PARTITION LAYOUT
