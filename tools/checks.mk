@@ -94,3 +94,34 @@ check-units:
 	if [ $$failed -ne 0 ]; then echo "UNIT BENCHES FAIL"; exit 1; fi; echo "UNIT BENCHES PASS"
 
 checks-sim: check-latency check-xprop check-random-start check-units check-faults-sim
+
+# REGISTER MODEL
+# The testbench prints its throughput pages and stops (+tables_only), and the register model must give exactly the
+# figures that it expects. The planted fault is a copy of the workload log that expects one more.
+MODEL_DIR := $(CHECKS_DIR)/model
+MODEL_SEEDS := $(shell seq 1 41)
+
+model_tables = $(SIMULATE) $(SIM_THREADS) $(SIM_MODELS) -f tests/random_start/shimla_ref_tb.f --top shimla_ref_tb \
+  --seed 1 +test=$(2) +seed=$(3) +tables_only >$(1) 2>&1
+
+.PHONY: check-model check-model-seeds
+check-model:
+	@mkdir -p $(MODEL_DIR)
+	@$(call model_tables,$(MODEL_DIR)/workload.log,workload,1)
+	@$(call model_tables,$(MODEL_DIR)/zero.log,zero_misdirection,1)
+	python3 tests/model_check.py $(MODEL_DIR)/workload.log $(MODEL_DIR)/zero.log
+	@awk '/^MODEL PAGE/ {$$7 = $$7 + 1} {print}' $(MODEL_DIR)/workload.log >$(MODEL_DIR)/fault.log
+	@! cmp -s $(MODEL_DIR)/workload.log $(MODEL_DIR)/fault.log
+	! python3 tests/model_check.py $(MODEL_DIR)/fault.log
+	@echo "the planted fault was caught"
+
+# Every seed's workload page against the model's figure for it. Not in CI: 41 runs of about 20 s, four at a time.
+check-model-seeds:
+	@mkdir -p $(MODEL_DIR)/seeds
+	@for seed in $(MODEL_SEEDS); do echo $$seed; done | xargs -P 4 -I {} sh -c '\
+	  $(call model_tables,$(MODEL_DIR)/seeds/tables_{}.log,workload,{}); \
+	  python3 model/register_model.py $(MODEL_DIR)/seeds/tables_{}.log >$(MODEL_DIR)/seeds/model_{}.txt; \
+	  figure=$$(sed -n "s/^MODEL FIGURE dots_per_kcycle \([0-9]*\),.*/\1/p" $(MODEL_DIR)/seeds/model_{}.txt); \
+	  $(SIMULATE) $(SIM_THREADS) $(SIM_MODELS) -f tests/random_start/shimla_ref_tb.f --top shimla_ref_tb --seed 1 \
+	    +test=workload +seed={} +model_figure=$$figure >$(MODEL_DIR)/seeds/run_{}.log 2>&1'
+	python3 tests/model_check.py --seeds $(MODEL_DIR)/seeds $(MODEL_SEEDS)
