@@ -914,13 +914,14 @@ module shimla_ref_tb;
 
   // The page as the register model takes it: its lines, window and nozzle table. With +tables_only the run ends here.
   task automatic print_model_page(string name, int lines, int first_line, int last_line, int model_figure);
+    string line_text;
     if (!$test$plusargs("print_nozzles") && !$test$plusargs("tables_only")) return;
     $display("MODEL PAGE %s %0d %0d %0d %0d", name, lines, first_line, last_line, model_figure);
-    for (int first = 0; first < NOZZLES; first += 64) begin
-      string text;
-      text = $sformatf("NOZZLES %0d", first);
-      for (int n = first; n < first + 64; n++) text = {text, $sformatf(" %04h", tables.nozzle[n])};
-      $display("%s", text);
+    // Loops of up to 64 passes are unrolled in Verilator, and two nested ones gave it 4,096 copies of the body
+    for (int n = 0; n < NOZZLES; n++) begin
+      if (n % 64 == 0) line_text = $sformatf("NOZZLES %0d", n);
+      line_text = {line_text, $sformatf(" %04h", tables.nozzle[n])};
+      if (n % 64 == 63) $display("%s", line_text);
     end
     if ($test$plusargs("tables_only")) begin
       $display("run %s seed %0d ended after its tables", test_name, seed);
