@@ -222,17 +222,39 @@ module shimla_ref_tb;
       end
     endfunction
 
+    // The order in which a call's arguments are evaluated is left to the simulator, and Verilator takes them last
+    // first. Every entry is therefore drawn gain, dy, dx, one at a time, the order that the sign-off's runs have
+    // always had, so that every simulator draws the same tables.
+    function logic [15:0] draw(Random random, int dx_low, int dx_high, int dy_low, int dy_high, int gain_low,
+                               int gain_high);
+      int dx;
+      int dy;
+      int gain;
+      gain = random.range(gain_low, gain_high);
+      dy = random.range(dy_low, dy_high);
+      dx = random.range(dx_low, dx_high);
+      return entry(dx, dy, gain);
+    endfunction
+
     function void make_nozzles(Random random, string kind, int first, int last);
       for (int n = first; n <= last; n++) begin
-        if (kind == "typical") nozzle[n] = entry(random.gauss(2.0), random.gauss(2.0), random.range(24, 40));
-        else if (kind == "zero") nozzle[n] = entry(0, 0, random.range(24, 40));
+        int dx;
+        int dy;
+        int gain;
+        if (kind == "typical") begin
+          gain = random.range(24, 40);
+          dy = random.gauss(2.0);
+          dx = random.gauss(2.0);
+          nozzle[n] = entry(dx, dy, gain);
+        end else if (kind == "zero") nozzle[n] = entry(0, 0, random.range(24, 40));
         else if (kind == "random") nozzle[n] = 16'(random.word());
         else begin
-          int gain;
           int pick;
           pick = random.below(100);
           gain = pick < 10 ? 0 : pick < 30 ? 63 : random.range(1, 62);
-          nozzle[n] = entry(random.range(-16, 15), random.range(-16, 15), gain);
+          dy = random.range(-16, 15);
+          dx = random.range(-16, 15);
+          nozzle[n] = entry(dx, dy, gain);
         end
       end
     endfunction
@@ -1049,7 +1071,7 @@ module shimla_ref_tb;
     int model_figure;
     Random table_random;
     // The register model's figure on this page at seed 1
-    model_figure = 1734;
+    model_figure = 1740;
     // Nine rows, so row 8 reuses the words of row 0
     lines = 18;
 
@@ -1437,8 +1459,8 @@ module shimla_ref_tb;
     tables.make_nozzles(random, "extreme", 0, NOZZLES - 1);
 
     // Edge nozzles point off the page
-    for (int n = 0; n < 4; n++) tables.nozzle[n] = tables.entry(random.range(-16, -1), random.range(-16, 15), random.range(1, 63));
-    for (int n = 4092; n < 4096; n++) tables.nozzle[n] = tables.entry(random.range(1, 15), random.range(-16, 15), random.range(1, 63));
+    for (int n = 0; n < 4; n++) tables.nozzle[n] = tables.draw(random, -16, -1, -16, 15, 1, 63);
+    for (int n = 4092; n < 4096; n++) tables.nozzle[n] = tables.draw(random, 1, 15, -16, 15, 1, 63);
     tables.nozzle[1] = tables.entry(-16, -16, 63);
     tables.nozzle[4094] = tables.entry(15, 15, 63);
     load_nozzles(0, 31);
@@ -1502,7 +1524,7 @@ module shimla_ref_tb;
     patterns[3] = "HHMHM";
     patterns[4] = "MHMMH";
     patterns[5] = "HMHHM";
-    for (int n = 0; n < 1040; n++) tables.nozzle[n] = tables.entry(random.range(-16, 15), random.range(-16, 15), random.range(1, 63));
+    for (int n = 0; n < 1040; n++) tables.nozzle[n] = tables.draw(random, -16, 15, -16, 15, 1, 63);
     for (int lane = 0; lane < 4; lane++) begin
       // Lane dot k is nozzle 4k+lane and follows dot k-1 by one cycle; block m targets group 4m+1 with dots 8m+1 .. 8m+5
       for (int m = 0; m < 32; m++) begin
