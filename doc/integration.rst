@@ -5,9 +5,9 @@ Shimla-REF goes into the chip as one hard block, ``shimla_ref``, of 3,401.28 x 2
 ``splat_bank`` partitions and all 28 SRAMs, so the chip places one macro and sees none of the partitions. Port and
 register behaviour is given in doc/interface.rst.
 
-Both levels give SIGNOFF PASS on run 34's layouts: the partition in part_full16 and the top in top_full22 on the
-final testbench (part_full15 and top_full21 before), whose hand-off manifest is runs/handoff_run34_d.txt. The README and ``signoff/pending`` hold the figures and the items
-still open. The kit's extra DRC rules, which the top's sign-off leaves out, pass on run 34's GDS in a run of their
+Both levels give SIGNOFF PASS on run 34's layouts: the partition in part_full19 and the top in top_full25 on the
+testbench held to the register model (part_full16 and top_full22 before), whose hand-off manifest is
+runs/handoff_run34_e.txt. The README and ``signoff/pending`` hold the figures and the items still open. The kit's extra DRC rules, which the top's sign-off leaves out, pass on run 34's GDS in a run of their
 own (862 rules, no marker).
 
 Views
@@ -81,7 +81,7 @@ joins them with its own TopMetal2.
 The specification allows 3% of static IR drop on each rail. We share it as 2.0% inside a partition and 1.0% in the
 top, which leaves nothing for the chip's own grid. Measured drops are 0.031% in the partition (part_full13) and
 0.180% in the top (top_full18, VSS), both fed at the block's own pins, so the chip's grid ahead of the straps was not
-part of either figure. Power in the workload window of the full-coverage page is 224.87 mW (top_full18, run 34).
+part of either figure. Power in the workload window of the full-coverage page is 227.24 mW (top_full25, run 34).
 
 Clocks and resets
 -----------------

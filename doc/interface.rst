@@ -463,6 +463,6 @@ misdirection (runs/throughput.rst). The block's own time on a page is given by t
 retire unit register by register, without the data. On a full-coverage page the block settles in one of two line
 times some 10% apart, about 2,280 and 2,540 cycles at typical misdirection, and the nozzle table and the phase of the
 row clears decide which. The block must take exactly the model's time: the testbench holds the figure of each of its
-two full pages to within 1% of the model's figure for that page (1,734 dots per 1,000 cycles on the workload page at
+two full pages to within 1% of the model's figure for that page (1,740 dots per 1,000 cycles on the workload page at
 seed 1, 1,569 on the zero-misdirection page), and the model gives exactly the RTL's figure on the workload pages of
 seeds 1 to 41 (runs/bench_runs.rst, Register model).

@@ -342,6 +342,34 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 433
      - 0 (0)
      - run 34's layout; mutants 26 of 30 and 18 of 20; mutant 1 now caught by the workload run
+   * - top_full23, part_full17, top_full24, part_full18
+     - both
+     - whole sign-offs on the testbench held to the register model (348c450, then 6d78c6a), stopped
+     -
+     -
+     -
+     -
+     -
+     - the bench's table print was unrolled and gcc still compiled it after 51 minutes; then a comment read as a
+       pragma; then the Verilator table's 1,740 showed that the simulators drew different tables (bench_runs.rst)
+   * - splat_bank part_full19
+     - splat_bank
+     - whole sign-off on the testbench held to the register model (b875338), with --record, PASS
+     - +0.099
+     - 0
+     - +0.064
+     - 0
+     - 0 (0)
+     - the layout of part_full12; mutants 27 of 30 as before; workload 1,740, power 43.449 mW in the new window
+   * - shimla_ref run 34, top_full25
+     - shimla_ref
+     - whole sign-off on the same testbench (b875338), with --record, PASS
+     - +0.071 (sign-off)
+     - 0
+     - +0.061
+     - 433
+     - 0 (0)
+     - run 34's layout; mutants 26 of 30 and 18 of 20; workload 1,740, power 227.24 mW in the new window
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna
@@ -357,5 +385,7 @@ and top_full19, are in splat_bank_signoff_9.txt and shimla_ref_signoff_17.txt, t
 top_full21, are in splat_bank_signoff_10.txt and shimla_ref_signoff_18.txt, and the hand-off manifest that names them
 in handoff_run34_c.txt; those on the final testbench (a051ba0), part_full16 and top_full22, in
 splat_bank_signoff_11.txt and shimla_ref_signoff_19.txt, and the hand-off manifest that names them in
-handoff_run34_d.txt.
+handoff_run34_d.txt. The whole sign-offs on the testbench held to the register model, part_full19 and top_full25,
+are in splat_bank_signoff_12.txt and shimla_ref_signoff_20.txt, and the hand-off manifest that names them in
+handoff_run34_e.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.

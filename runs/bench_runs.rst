@@ -455,3 +455,191 @@ vertical misdirection alone the RTL is a steady 8% faster than the model at ever
 spare entry gives 1,578, 1,577 and 1,581 with dx alone, within 0.4% of the RTL, but 1,633, 1,624 and 1,630 with dy
 alone, still about 5% short. The model's handling of footprints whose rows differ from dot to dot is therefore where
 to look next.
+
+The cause was found in a later session (Register model, below).
+
+Register model
+--------------
+
+We traced the RTL's grants, slot heads and lane advances over 40,000 cycles of seed 1's dy-only page in an
+instrumented copy of the bench (not committed). Every port granted a head of the oldest age class present, in every
+cycle, and the lanes moved in step in the RTL and in the model alike, at most four dots apart. The RTL's lines 4 to 7
+took 2,318, 2,301, 2,302 and 2,301 cycles, the trial model with the spare entry 2,457 to 2,499.
+
+The difference was the tie break. Dots of one beat carry the same order tag in all four lanes, so ties are the common
+case. The plan's model rotates its pointer over the 32 slots and sets it after the slot last granted, so the granted
+lane's later paths come first again. The RTL rotates over the lanes, starting after the lane last granted at the port,
+and takes the lower path within a lane. With lane round-robin in the trial copy, lines 4 to 7 took 2,317, 2,301, 2,302
+and 2,301 cycles.
+
+That copy then matched the RTL within 0.2% on 6 of the 11 seed tables and missed by up to 6.9% on the others. The
+misses all began at line 8, where row 0 retires. On seed 3's table lines 1 to 7 agreed within three cycles, but the
+copy started row 0's clears 47 cycles after line 8's first beat and the RTL 62 cycles after it, because the copy loads
+dots from the lane FIFO straight into the request paths, and the RTL passes them through seven stages. Line 8 then
+took 2,385 cycles in the copy and 2,592 in the RTL. On a full-coverage page the block settles in one of two line
+times, about 2,280 and 2,540 cycles at typical misdirection, and the phase of the row clears against the lanes' work
+selects which. The plan's model never showed the faster one.
+
+``model/register_model.py`` follows the RTL's control path register by register, without data: the dot input's
+credits, interlock and lane FIFOs, the lanes' seven stages, request paths with their spare entries, advance and line
+counts, the slots with their registered ready and head, the arbiters and age reference, and the retire unit's
+final-row registers and clears. It takes the page that the bench prints and gives the bench's window figure. Over
+the workload pages of seeds 1 to 41 (``make check-model-seeds`` at b875338, four runs at a time, 4 minutes 26 s beside
+a sign-off) it gives exactly the RTL's figure at every seed, and the time of each of lines 1 to 17 to the cycle. The
+figures lie between 1,615 and 1,746, and every one of the 41 runs passed. The same sweep at 348c450, whose tables
+the simulator drew in the other order (below), gave the same result on those tables. On the zero-misdirection page
+the model's lines take 2,558 and 2,666 cycles as the RTL's do.
+
+.. list-table:: Workload window, dots a kilocycle, register model and RTL equal at every seed
+   :header-rows: 1
+
+   * - seed
+     - figure
+     - seed
+     - figure
+     - seed
+     - figure
+     - seed
+     - figure
+   * - 1
+     - 1,740
+     - 12
+     - 1,675
+     - 23
+     - 1,726
+     - 34
+     - 1,676
+   * - 2
+     - 1,729
+     - 13
+     - 1,684
+     - 24
+     - 1,735
+     - 35
+     - 1,734
+   * - 3
+     - 1,678
+     - 14
+     - 1,730
+     - 25
+     - 1,734
+     - 36
+     - 1,727
+   * - 4
+     - 1,727
+     - 15
+     - 1,732
+     - 26
+     - 1,706
+     - 37
+     - 1,746
+   * - 5
+     - 1,724
+     - 16
+     - 1,678
+     - 27
+     - 1,619
+     - 38
+     - 1,726
+   * - 6
+     - 1,695
+     - 17
+     - 1,615
+     - 28
+     - 1,726
+     - 39
+     - 1,732
+   * - 7
+     - 1,734
+     - 18
+     - 1,680
+     - 29
+     - 1,735
+     - 40
+     - 1,728
+   * - 8
+     - 1,732
+     - 19
+     - 1,628
+     - 30
+     - 1,671
+     - 41
+     - 1,729
+   * - 9
+     - 1,710
+     - 20
+     - 1,676
+     - 31
+     - 1,676
+     -  
+     -  
+   * - 10
+     - 1,689
+     - 21
+     - 1,740
+     - 32
+     - 1,686
+     -  
+     -  
+   * - 11
+     - 1,675
+     - 22
+     - 1,740
+     - 33
+     - 1,667
+     -  
+     -  
+
+The bench changed with it (97f49f0, 6d78c6a and b875338):
+
+- The workload page's tables take a generator of their own, seeded by the run's seed alone. The shared generator
+  also draws in every cycle, so its state at the page depends on everything that ran before it, reset timing
+  included, and the page's figure depends on its table.
+- Even so, the seed-1 table differed between Verilator, which the sign-off builds the bench with, and the project's
+  simulator: 1,740 and 1,734 dots a kilocycle, each exactly the register model's figure on its own table. The order
+  in which a call's arguments are evaluated is left to the simulator, and ``entry(gauss, gauss, range)`` drew the
+  gain first in Verilator and last in the other. Entries are now drawn gain, dy, dx in separate statements, the
+  order that Verilator always used, so its five runs gave the same logs line for line, and both simulators draw the
+  same tables. A Python copy of the generator gave both tables from the seed, one order each.
+- Both full pages are held within 1% of the register model's figure for them, 1,740 on the workload page at seed 1
+  and 1,569 on the zero-misdirection page. They were held within 3% of the plan model's means, 1,596 and 1,568. The
+  seed-1 page is new, so its figure moved from 1,622 to 1,740, and the power window with it.
+- ``+print_nozzles`` prints a page as the model takes it, ``+tables_only`` ends the run there, and ``+model_figure``
+  sets the workload's expected figure for another seed.
+- The table print first used two nested loops of 64 passes. Verilator unrolled them into 4,096 format calls, the
+  bench's main C++ file grew from 1.9 to 6.8 MB, and gcc was still compiling it after 51 minutes in both sign-offs
+  started at 348c450 (top_full23 and part_full17, stopped). One loop of 4,096 passes is not unrolled. The next pair,
+  top_full24 and part_full18, failed to build the bench, because a comment that begins with the word 'verilator' is
+  read as a pragma. Started again under the same names at 6d78c6a, they were stopped once top_full24's bench showed
+  the Verilator table's 1,740.
+
+CI runs ``make check-model``: the bench prints both pages, and the model must give exactly the figures that the bench
+expects. A copy of the workload log that expects one more fails it. The model covers full-coverage pages with
+``dot_valid`` and ``ref_ready`` held at 1. Sparse pages, stalls on either stream and page boundaries are not modelled,
+so it says nothing on the twin pages' start phase (Probe: pages from one state).
+
+Both levels pass their whole sign-off on b875338's bench, run beside each other with ``--record``, which writes the
+figures to runs/signoff.csv and leaves the record check not applicable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - workload figure, window
+     - power in the window
+     - mutants
+   * - part_full19
+     - SIGNOFF PASS, 28 passed
+     - 1,740, 686,142 to 792,400 ns
+     - 43.449 mW (38.419 before)
+     - 27 of 30, survivors 0, 18 and 23 as before
+   * - top_full25
+     - SIGNOFF PASS, 30 passed
+     - 1,740, the same window
+     - 227.24 mW (224.87 before)
+     - 26 of 30, survivors 5, 7, 8 and 14 as before
+
+The power moves with the new page, whose window is 7% shorter for the same dots. The 1% band caught none of the
+four survivors at the top. The runs took 43 and 44 s in all, each level beside the other's sign-off. Excerpts are in
+splat_bank_signoff_12.txt and shimla_ref_signoff_20.txt.
