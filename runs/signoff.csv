@@ -14,7 +14,7 @@ shimla_ref,exceptions,22
 shimla_ref,hold_slack_ns,0.061213
 shimla_ref,max_delays_ns,6
 shimla_ref,period_ns,6.451
-shimla_ref,power_mw,227.236
+shimla_ref,power_mw,246.493
 shimla_ref,setup_slack_ns,0.07091
 shimla_ref,synth_cells,57956
 shimla_ref,timed_endpoints,38260
