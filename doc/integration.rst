@@ -79,9 +79,10 @@ alternating 25.2 um apart. They run across the block and end 10.08 um inside its
 joins them with its own TopMetal2.
 
 The specification allows 3% of static IR drop on each rail. We share it as 2.0% inside a partition and 1.0% in the
-top, which leaves nothing for the chip's own grid. Measured drops are 0.031% in the partition (part_full13) and
-0.180% in the top (top_full18, VSS), both fed at the block's own pins, so the chip's grid ahead of the straps was not
-part of either figure. Power in the workload window of the full-coverage page is 227.24 mW (top_full25, run 34).
+top, which leaves nothing for the chip's own grid. Measured drops are 0.032% in the partition (part_full19) and
+0.183% in the top (top_full26), both fed at the block's own pins, so the chip's grid ahead of the straps was not part
+of either figure. Power in the workload window of the full-coverage page is 246.49 mW (top_full26, run 34), each
+partition counted with the 43.45 mW of its own run (part_full19).
 
 Clocks and resets
 -----------------

@@ -369,7 +369,17 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - +0.061
      - 433
      - 0 (0)
-     - run 34's layout; mutants 26 of 30 and 18 of 20; workload 1,740, power 227.24 mW in the new window
+     - run 34's layout; mutants 26 of 30 and 18 of 20; workload 1,740, power 227.24 mW with the partitions' power
+       of an older run
+   * - shimla_ref run 34, top_full26
+     - shimla_ref
+     - whole sign-off, same design and testbench (50be347), FAIL on the record of power alone
+     - +0.071 (sign-off)
+     - 0
+     - +0.061
+     - 433
+     - 0 (0)
+     - power 246.49 mW with part_full19's 43.45 mW a partition; written again with --only power --record (top_power26)
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna

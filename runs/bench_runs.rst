@@ -637,9 +637,12 @@ figures to runs/signoff.csv and leaves the record check not applicable:
    * - top_full25
      - SIGNOFF PASS, 30 passed
      - 1,740, the same window
-     - 227.24 mW (224.87 before)
+     - 227.24 mW (224.87 before), 246.49 mW in top_full26
      - 26 of 30, survivors 5, 7, 8 and 14 as before
 
-The power moves with the new page, whose window is 7% shorter for the same dots. The 1% band caught none of the
+The power moves with the new page, whose window is 7% shorter for the same dots. The top counts each partition with
+its own run's power, and top_full25, run beside part_full19, took 38.64 mW from an earlier run. top_full26, run
+after it on the same design and testbench, took part_full19's 43.45 mW, gave 246.49 mW and failed the record check on
+power alone, with every other check passed. The figure was written again with ``--only power --record``. The 1% band caught none of the
 four survivors at the top. The runs took 43 and 44 s in all, each level beside the other's sign-off. Excerpts are in
 splat_bank_signoff_12.txt and shimla_ref_signoff_20.txt.
