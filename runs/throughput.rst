@@ -225,3 +225,9 @@ the model predicts: ``+seed=2`` gave 1,684 and ``+seed=4`` gave 1,683 dots a kil
 so the 3% band fails there. The zero-misdirection run stayed within the band for seeds 2 to 4. The model therefore
 under-predicts the RTL on some misdirection patterns, and the band holds for the committed seed only. Both figures
 stay far above the 1,250 that the requirements ask. The cause in the model has not been found.
+
+It was found later: this model breaks ties round-robin over the slots, where the RTL does so over the lanes, and it
+lacks the spare entries and the lanes' pipeline, which decide which of two line times a page settles in. The
+register model (``model/register_model.py``) gives the RTL's figure exactly on seeds 1 to 41, and the bench now holds
+its full pages within 1% of it (bench_runs.rst, Register model). This model's figures stand for the plan's choices
+above.
