@@ -28,7 +28,7 @@ that covers the finding, with its figure and the run's name, or says "open" and 
      - Passes. The cycle model gives 1.56 to 1.60 dots a cycle in the steady state and at least 1.536 over the worst
        line at zero, typical and extreme misdirection (runs/throughput.rst). The ``workload`` run gives 1,740 dots a
        kilocycle and ``zero_misdirection`` 1,569 over lines 8 and 9 of a 13-line page, each exactly the register
-       model's figure for its page and held to it within 1%, both passing in the whole sign-offs top_full25 and
+       model's figure for its page and held to it within 1%, both passing in the whole sign-offs top_full27 and
        part_full19 (runs/bench_runs.rst, Register model). Seeds 1 to 41 give 1,615 to 1,746. Note that our model
        does not reproduce the failing case, since plain round-robin gives 1.55 to 1.76 over the worst line
    * - R2

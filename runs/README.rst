@@ -380,6 +380,15 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 433
      - 0 (0)
      - power 246.49 mW with part_full19's 43.45 mW a partition; written again with --only power --record (top_power26)
+   * - shimla_ref run 34, top_full27
+     - shimla_ref
+     - whole sign-off with the power recorded again (93b23bc), PASS, the record check included
+     - +0.071 (sign-off)
+     - 0
+     - +0.061
+     - 433
+     - 0 (0)
+     - run 34's layout; mutants 26 of 30 and 18 of 20; workload 1,740, power 246.49 mW
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna
@@ -397,5 +406,7 @@ in handoff_run34_c.txt; those on the final testbench (a051ba0), part_full16 and 
 splat_bank_signoff_11.txt and shimla_ref_signoff_19.txt, and the hand-off manifest that names them in
 handoff_run34_d.txt. The whole sign-offs on the testbench held to the register model, part_full19 and top_full25,
 are in splat_bank_signoff_12.txt and shimla_ref_signoff_20.txt, and the hand-off manifest that names them in
-handoff_run34_e.txt.
+handoff_run34_e.txt. top_full26, which failed the record of power alone, is in shimla_ref_signoff_21.txt, and
+top_full27, the top's pass with every figure compared, in shimla_ref_signoff_22.txt with its hand-off manifest in
+handoff_run34_f.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.

@@ -643,6 +643,8 @@ figures to runs/signoff.csv and leaves the record check not applicable:
 The power moves with the new page, whose window is 7% shorter for the same dots. The top counts each partition with
 its own run's power, and top_full25, run beside part_full19, took 38.64 mW from an earlier run. top_full26, run
 after it on the same design and testbench, took part_full19's 43.45 mW, gave 246.49 mW and failed the record check on
-power alone, with every other check passed. The figure was written again with ``--only power --record``. The 1% band caught none of the
+power alone, with every other check passed. The figure was written again with ``--only power --record``, and
+top_full27 then gave SIGNOFF PASS with 31 checks passed, the record included, and the same mutants
+(shimla_ref_signoff_22.txt). The 1% band caught none of the
 four survivors at the top. The runs took 43 and 44 s in all, each level beside the other's sign-off. Excerpts are in
 splat_bank_signoff_12.txt and shimla_ref_signoff_20.txt.
