@@ -911,3 +911,31 @@ and hold with 0.061 ns, and power is 224.87 mW. The same six mutants survive, an
 107 and 109. Run 32's whole sign-off (top_full17, runs/shimla_ref_signoff_14.txt) had failed the electrical check and
 the record as above. On run 34's GDS the strict antenna check finds no violation (4,614 s) and the kit's extra DRC
 rules pass with no marker (862 rules, 10,094 s, runs/shimla_ref_signoff_16.txt).
+
+Floorplan check of the top
+--------------------------
+
+The partition's floorplan check holds its pin edge, macro orientations and chains, but on the top CI ran only the
+channel check, which measures the plain channel and the spine. A dot stream pin region moved to the east edge, or
+u_part1 placed in R0, ran through the flow and every CI step. ``flow/shimla_ref/check_floorplan.tcl`` now reads the
+placed top (``make shimla_ref-check``, a CI step). It holds every signal pin to its group's edge and layers and each
+partition, found by its master, to its quadrant and orientation, and a wrong copy inside the script, one dot pin
+moved to the east edge and u_part1 turned to R0, must fail. On run 34's placement, rebuilt from 33bd4b3::
+
+    signal pins: 18 west, 34 east, 109 south
+    check_pins         pass
+    check_partitions   pass
+    wrong copy: 1 pin and 1 partition failures found
+    TOP FLOORPLAN CHECK PASSED
+
+The two cases above, each placed in a clone of its own from a changed floorplan script, fail it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan change
+     - check on the placed top
+   * - ``dot_*`` pins constrained to the right edge
+     - FAILED, 18 failures (every dot pin not on the west edge)
+   * - u_part1 placed in R0
+     - FAILED, 1 failure (u_part1 in R0, not MX)

@@ -93,6 +93,7 @@ step route-check-fault bash -c "sed 's/Number of violations = 0\\.\$/Number of v
 signoff_step shimla_ref.early signoff/shimla_ref.toml --early build/shimla_ref/5_place.def
 signoff_step shimla_ref.layout signoff/shimla_ref.toml --only placement,macros,grid,routing,antenna,slack,constrained,sdc
 step shimla_ref.channel make shimla_ref-channel
+step shimla_ref.floorplan make shimla_ref-check
 step shimla_ref.equiv make equiv-shimla_ref
 step shimla_ref.scan make scan-shimla_ref
 

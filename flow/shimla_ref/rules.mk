@@ -36,7 +36,7 @@ shimla_ref_real_views = \
   FAST_LIB_FILES="$(filter %stdcell_fast_1p32V_m40C.lib,$(FAST_LIB_FILES)) $(SHIMLA_REF_PARTITION_REAL_FAST)"
 
 .PHONY: shimla_ref shimla_ref-synth shimla_ref-floorplan shimla_ref-scan shimla_ref-power shimla_ref-place \
-  shimla_ref-channel shimla_ref-picture shimla_ref-cts shimla_ref-grt shimla_ref-congestion shimla_ref-route shimla_ref-eco \
+  shimla_ref-channel shimla_ref-check shimla_ref-picture shimla_ref-cts shimla_ref-grt shimla_ref-congestion shimla_ref-route shimla_ref-eco \
   shimla_ref-final clean-shimla_ref
 
 shimla_ref: shimla_ref-channel shimla_ref-picture shimla_ref-final
@@ -87,6 +87,11 @@ shimla_ref-place: shimla_ref-power
 # The plain channel between north and south partitions, measured on the placed layout.
 shimla_ref-channel: shimla_ref-place
 	$(shimla_ref_env) DEF=$(SHIMLA_REF_DIR)/5_place.def $(ROUTER) flow/shimla_ref/channel.tcl
+
+# Pin edges and layers and the partitions' quadrants and orientations on the placed top, with a wrong copy that
+# must fail.
+shimla_ref-check: shimla_ref-place
+	$(shimla_ref_env) INPUT=$(SHIMLA_REF_DIR)/5_place.odb $(ROUTER) flow/shimla_ref/check_floorplan.tcl
 
 # Placement density from the placed DEF, by OpenROAD's GUI without a display.
 shimla_ref-picture: shimla_ref-place
