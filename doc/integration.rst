@@ -97,7 +97,8 @@ Clocks and resets
      - 155 MHz (6.451 ns). Insertion delay to every flop and SRAM clock pin is 4.780 ns at the slow corner and 2.041 ns
        at the fast one, with 0.628 ns and 0.254 ns of skew (run 34, flat timing of both levels)
    * - ``pclk``
-     - 50 MHz (20 ns), asynchronous to ``clk``
+     - 50 MHz (20 ns), asynchronous to ``clk``. The APB delays (8 ns) count from the mean arrival at the APB registers,
+       0.83 ns after the pin at the slow corner and 0.36 ns at the fast one (run 34), before sign-off's 5% derate
    * - ``rst_n``, ``presetn``
      - active low, asserted asynchronously, at least 100 ns long (5 ``pclk`` or 15.5 ``clk`` periods); each is
        released through synchronizers inside the block
@@ -109,8 +110,8 @@ latency to be 5.1 ns scaled by our own tree's fast-to-slow ratio, 2.18 ns, and t
 inputs and 0.181 ns on the outputs. A neighbour whose fast-corner clock comes later than that by more than 0.18 ns
 breaks hold on ``ref_data``, and one that comes earlier eats into the input hold margin.
 
-After ``rst_n`` rises the block clears its window for about 260 ``clk`` cycles (1.7 us) before ``dot_ready`` can
-rise. The reset table in doc/interface.rst gives what each reset alone does.
+After ``rst_n`` rises the block clears its window, and READY rises at most 270 ``clk`` cycles (1.75 us) later.
+``dot_ready`` stays 0 until then. The reset table in doc/interface.rst gives what each reset alone does.
 
 Test
 ----

@@ -11,7 +11,8 @@ Clocks and ports
 ----------------
 
 The core runs on ``clk`` at 155 MHz (6.451 ns). The APB slave runs on ``pclk`` at 50 MHz (20 ns), asynchronous to
-``clk``. Every input is sampled and every output is launched at a rising edge of its own clock.
+``clk``. Every input is sampled and every output is launched at a rising edge of its own clock. ``pclk`` may stop,
+low, while no transfer is under way. The renderer does not use it.
 
 .. list-table:: Top-level ports of ``shimla_ref``
    :header-rows: 1
@@ -106,7 +107,9 @@ are both 1. The block never waits for ``ref_ready`` before it raises ``ref_valid
 The stream ports are timed against the neighbours' clocks. The raster front end and the comparator are balanced to
 5.1 ns of insertion delay, so the external delays of the dot stream (2.9 ns) and the reference stream (3.2 ns) count
 from a clock that reaches the neighbours 5.1 ns after our ``clk`` pin at the slow corner, and from its fast-corner
-equivalent for hold. APB delays (8 ns) count from ``pclk`` at our pin.
+equivalent for hold. APB delays (8 ns) count from the mean ``pclk`` arrival at our APB registers, 0.83 ns after the
+``pclk`` pin at the slow corner and 0.36 ns at the fast one (run 34). Sign-off adds its 5% derate to these, late for
+setup and early for hold.
 
 Geometry
 --------
@@ -259,8 +262,9 @@ For the tables, ``o`` is the address less the table's base.
 Errors
 ------
 
-A transfer that is refused ends with ``apb_pslverr`` at 1, read data 0, and no effect on any register or table. The
-refused transfers are listed below. Every other transfer ends without error.
+A transfer that is refused ends with ``apb_pslverr`` at 1, read data 0, and no effect on any register or table,
+except that a table write cut by ``rst_n`` may have written its word (see Resets). The refused transfers are listed
+below. Every other transfer ends without error.
 
 * Any access while READY is 0 (core in reset or clearing its banks).
 * A table access, read or write, or a LINES write, unless the renderer is stopped.
@@ -273,16 +277,16 @@ APB transfers
 -------------
 
 The slave starts a transfer when it sees ``apb_psel`` at 1, whether or not ``apb_penable`` is already 1, and hands it
-to the core through a request and acknowledge handshake. It holds ``apb_pready`` at 0 for a few ``pclk`` cycles
-while the core acts, then raises it for one cycle with the response. The master holds address,
-data and direction until then, as APB requires. While the core is not READY the slave answers at once with
-``apb_pslverr``. A transfer that is waiting for the core when READY falls ends with ``apb_pslverr``.
-The slave takes the core's answer one ``pclk`` edge after it sees the acknowledge, and only if READY is still 1
-there. So a core reset that falls up to one ``pclk`` period after the core's answer ends the transfer with
-``apb_pslverr``, and a later one leaves the core's own answer. A table write reaches its macro two ``clk`` cycles
-after the core answers, so a write that ends without error has always been carried out. A write that ends with
-``apb_pslverr`` because ``rst_n`` fell after the core took it may still have written its table word, which ``rst_n``
-keeps.
+to the core through a request and acknowledge handshake. It holds ``apb_pready`` at 0 for at most 16 ``pclk`` cycles
+while the core acts, then raises it for one cycle with the response. The master holds address, data and direction
+until then, as APB requires. While the core is not READY the slave raises ``apb_pready`` with ``apb_pslverr`` at the
+first ``pclk`` edge after the one at which it sees ``apb_psel``. A transfer that is waiting for the core when READY
+falls ends with ``apb_pslverr``. The slave takes the core's answer one ``pclk`` edge after it sees the acknowledge,
+and only if READY is still 1 there. So a core reset that falls up to one ``pclk`` period after the core's answer ends
+the transfer with ``apb_pslverr``, and a later one leaves the core's own answer. A table write reaches its macro two
+``clk`` cycles after the core answers, so a write that ends without error has always been carried out. A write that
+ends with ``apb_pslverr`` because ``rst_n`` fell after the core took it may still have written its 64-bit macro word,
+which ``rst_n`` keeps.
 
 Resets
 ------
@@ -302,8 +306,9 @@ Each reset is asserted asynchronously in its own domain and released through a t
      - renderer stopped, LINES 0, PAGES 0, no START pending, window cleared (16 ports x 256 words) after release,
        ``dot_ready`` and ``ref_valid`` 0 until READY. Dots and reference words in flight are lost, and ``ref_valid``
        may fall without a transfer. A waiting APB transfer ends with ``apb_pslverr``.
-     - table contents, except a word being written at the edge where ``rst_n`` falls. The APB slave keeps running and
-       refuses every access until READY
+     - table contents, except the 64-bit macro word being written at the edge where ``rst_n`` falls (both halves of a
+       nozzle word, or profile parts 0 and 1, or 2 and 3, whose four partition copies may then differ). The APB
+       slave keeps running and refuses every access until READY
    * - ``presetn``
      - APB slave and the core end of the handshake. ``apb_pready`` is 0 while the slave is in reset. The transfer
        under way either completes wholly or has no effect. The master gets no response for it
@@ -321,8 +326,8 @@ After either reset is released, the first transfer (even with its setup phase in
 ``presetn`` rises) is served normally. It waits with ``apb_pready`` at 0 until the slave and the core end are out of
 reset, then ends with ``apb_pslverr`` if the core is not READY.
 
-After ``rst_n`` rises, the core clears all 16 ports' 256 words, which takes about 260 cycles (1.7 us), then raises
-READY. ``dot_ready`` and ``ref_valid`` stay 0 until then.
+After ``rst_n`` rises, the core clears all 16 ports' 256 words and then raises READY. READY rises at most 270 ``clk``
+cycles (1.75 us) after ``rst_n`` rises. ``dot_ready`` and ``ref_valid`` stay 0 until then.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -385,8 +390,9 @@ Where requests meet
      - The transfer completes wholly or has no effect. It is never carried out with other address or data
    * - ``rst_n`` during a transfer
      - ``apb_pslverr`` if ``rst_n`` falls before one ``pclk`` period after the core's answer, else the core's
-       answer (or no response when ``presetn`` falls as well). Registers are reset. A table word being written at
-       the edge where ``rst_n`` falls is undefined, and a refused table write may have taken effect
+       answer (or no response when ``presetn`` falls as well). Registers are reset. The 64-bit macro word being
+       written at the edge where ``rst_n`` falls is undefined (both halves of a nozzle word, or profile parts 0 and 1,
+       or 2 and 3, whose four partition copies may then differ), and a refused table write may have taken effect
    * - A profile write
      - Goes to all four partitions in the same cycle. Reads come from partition 0
 
@@ -418,51 +424,34 @@ the limit.
    * - C7
      - macro samples the write
 
-A row is sent a fixed time after the beat that makes it final. We take the block as idle when no beat has been taken
-for 48 cycles and every earlier reference word has moved. If such a block takes a beat without drops that ends line
-2r+7, or the page's last line, then ``ref_valid`` is first 1, with the first word of the row r that this beat makes
-final, at the 24th rising ``clk`` edge after the edge that takes the beat. This holds when no further beat is taken
-before then, and also when beats of line 2r+8 follow at once, however many drops they carry: their requests never
-delay the decision on row r. The figure was measured in the testbench's ``sparse_extreme`` run, which checks it at rows
-0, 1 and 2 of an 11-line page; after the beat that makes row 1 final, line 10 follows with every nozzle firing in its
-first 32 beats.
+A row is sent a fixed time after the beat that makes it final. Take a beat without drops that ends line 2r+7, or
+the page's last line, when the beat comes at least 48 cycles after the previous beat and every earlier reference word
+has moved. Then ``ref_valid`` is first 1, with the first word of the row r that this beat makes final, at the 24th
+rising ``clk`` edge after the edge that takes the beat. This holds when no further beat is taken before then, and also
+when beats of line 2r+8 follow at once, however many drops they carry: their requests never delay the decision on
+row r.
 
 The rule holds on a loaded block as well, wherever the requests of line 2r+8 use other bank ports than those of the
-earlier lines that still wait: two pages that differ only in the drops of line 2r+8, fed alike from the same state
-(each after a core reset), send row r at the same cycle. The time itself is then not fixed, since it depends on how
-long the earlier requests wait. The state matters: two identical loaded pages run one after the other sent row 1 at 49
-and 50 cycles, and at 49 both when each followed a core reset. The cause was not isolated; the arbiters' round-robin
-pointers and slot pointers, which a page end leaves where they are, are candidates. Nor does a reset fix the phase:
-START reaches the core a varying number of cycles after the reset, as the two clocks drift, and the crossbar moves its
-age reference every second cycle. The design sent row 1 at equal times with first beats 342 and 343 cycles after the
-reset; the bench now ends each twin page by a core reset once row 1 has moved, and its pages then all start 343 cycles
-after their reset. No bound on that phase is stated (runs/bench_runs.rst, Probe: pages from one state). Where requests
-of both lines meet at one bank port, the later line's request can be granted first once both have waited long enough
-for their age classes to saturate (oldest-first grants fall back to round-robin within a class), which delays the
-earlier request and so the row; no time is fixed for that case. The ``sparse_extreme`` run checks the rule on row 1 of
-two pairs of further 11-line pages, each page after a core reset and ended by one once row 1 has moved:
-
-* Line 9 ends with 16 beats whose drops all fall in banks 0 and 1, and line 10 follows at once, its first 64 beats
-  firing every nozzle whose drops fall in banks 2 and 3 in one page and no nozzle in the other.
-* Line 9 ends with 32 beats whose drops fall in banks 2 and 3 on camera row 5. Lane 1 fires every such nozzle with
-  footprints on rows 2 to 5, and the other lanes fire 30% of theirs with footprints on row 5 alone, so lane 1's
-  requests of line 9 are the last to leave. Line 10 follows at once in banks 0 and 1 in one page, lane 1's footprints
-  on rows 4 and 5 and the other lanes' on row 5, so that lane 1's requests of line 10 queue on row 5 while its last
-  requests of line 9 still wait, and no nozzle fires in the other page.
+earlier lines that still wait: two pages that differ only in the drops of line 2r+8, fed alike, cycle for cycle, each
+from a core reset at the same phase of ``pclk`` against ``clk``, send row r at the same cycle. The time itself is then
+not fixed, since it depends on how long the earlier requests wait, and a core reset does not fix the phase at which
+START reaches the core. Where requests of both lines meet at one bank port, the later line's request can be granted
+first once both have waited long enough for their age classes to saturate (oldest-first grants fall back to
+round-robin within a class), which delays the earlier request and so the row. No time is fixed for that case.
 
 A lane takes at most one dot a cycle, so the block sustains at most one beat every two cycles (four dots a cycle), and
 its 16 bank ports, with up to eight words a dot, bound it near two dots a cycle. A single lane whose nozzles all fire
 reaches its peak of one dot a cycle (a beat every two cycles) in every cycle in which no row is being cleared. A row's
 clear takes its bank ports ahead of the lanes, so the lane loses about 73 cycles for each row retired and must still
-take at least 480 beats per 1,000 cycles over a whole page.
+take at least 480 beats per 1,000 cycles from the page's first beat to its last.
 
-The block must sustain 1.25 dots a cycle on a full-coverage page with ``ref_ready`` held at 1. The plan's cycle model
-gives at least 1.54 dots a cycle over the worst print line at ``ROWS_PER_CYCLE = 4`` with zero, typical and extreme
-misdirection (runs/throughput.rst). The block's own time on a page is given by the register model
-(``model/register_model.py``), which follows the dot input, lane pipelines, request paths, slots, arbiters and
-retire unit register by register, without the data. On a full-coverage page the block settles in one of two line
-times some 10% apart, about 2,280 and 2,540 cycles at typical misdirection, and the nozzle table and the phase of the
-row clears decide which. The block must take exactly the model's time: the testbench holds the figure of each of its
-two full pages to within 1% of the model's figure for that page (1,740 dots per 1,000 cycles on the workload page at
-seed 1, 1,569 on the zero-misdirection page), and the model gives exactly the RTL's figure on the workload pages of
-seeds 1 to 41 (runs/bench_runs.rst, Register model).
+A full-coverage page fires every nozzle in every print line, at any sizes 1 to 3 and with any nozzle table. With
+``ref_ready`` held at 1 the block must sustain 1.25 dots a cycle on such a page over every camera row's two print
+lines, and over the page from its first beat to its last.
+
+The block's time on a full-coverage page with both streams held at 1 is given, line by line and to the cycle, by the
+register model (``model/register_model.py``), which follows the dot input, lane pipelines, request paths, slots,
+arbiters and retire unit register by register, without the data. The block settles in one of two line times some 10%
+apart, and the nozzle table and the phase of the row clears decide which. With typical misdirection these are about
+2,280 and 2,540 cycles. Typical misdirection draws each nozzle's ``dx`` and ``dy`` from a normal distribution with a
+standard deviation of 2 eighths, rounded and clipped to -16 to 15, and its gain uniformly from 24 to 40.

@@ -648,3 +648,19 @@ top_full27 then gave SIGNOFF PASS with 31 checks passed, the record included, an
 (shimla_ref_signoff_22.txt). The 1% band caught none of the
 four survivors at the top. The runs took 43 and 44 s in all, each level beside the other's sign-off. Excerpts are in
 splat_bank_signoff_12.txt and shimla_ref_signoff_20.txt.
+
+Where the bench checks the interface's figures
+----------------------------------------------
+
+The interface states its latency and throughput rules without the runs that check them (doc/interface.rst, Latency
+and throughput). These are the checks on the bench of b875338:
+
+- Row latency from an idle block: the ``sparse_extreme`` run expects the row's first word at the 24th edge after the
+  beat that makes it final, at rows 0, 1 and 2 of an 11-line page. After the beat that makes row 1 final, line 10
+  follows with every nozzle firing in its first 32 beats.
+- Row latency on a loaded block: the same run's two pairs of 11-line pages (Loaded-row pages and Lane tail pages,
+  above), each page from a core reset and ended by one once row 1 has moved. The pages of a pair start at one phase
+  on this bench, 343 cycles after their reset, but the bench does not enforce that phase (Probe: pages from one state).
+- Throughput: the workload run's full-coverage page and the ``zero_misdirection`` page are each held within 1% of the
+  register model's figure for that page, 1,740 and 1,569 dots a kilocycle, and ``make check-model`` holds those
+  expected figures to the model's.

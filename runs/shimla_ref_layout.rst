@@ -939,3 +939,24 @@ The two cases above, each placed in a clone of its own from a changed floorplan 
      - FAILED, 18 failures (every dot pin not on the west edge)
    * - u_part1 placed in R0
      - FAILED, 1 failure (u_part1 in R0, not MX)
+
+APB clock latency
+-----------------
+
+The interface had counted the APB delays from ``pclk`` at the pin, while the constraints and sign-off count them
+from the mean arrival at the APB registers (``at_mean_arrival``), and no record gave that latency. We read it on
+run 34's layout, rebuilt from 33bd4b3 (the top's three timing views equal run 34's hand-off manifest, checksum for
+checksum), in sign-off's own timing (``signoff run signoff/shimla_ref.toml --only clocks``, folder top_clocks). Its
+constraints as read hang every APB input and output delay on ``u_apb_slave.hold_wdata[11]$_DFF_P_/CLK``, and its
+paths from ``apb_psel`` give that pin's arrival::
+
+    slow, setup:  0.8749 ^ u_apb_slave.hold_wdata[11]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+    slow, hold:   0.7916 ^ u_apb_slave.hold_wdata[11]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+    fast, setup:  0.3807 ^ u_apb_slave.hold_wdata[11]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+    fast, hold:   0.3445 ^ u_apb_slave.hold_wdata[11]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+
+Without the 5% derate, late on setup paths and early on hold paths, both give 0.83 ns at the slow corner and 0.36 ns
+at the fast one. A session of the flow's own on the final database and extraction, one corner loaded at a time, gave
+a mean over the ``apb_clk`` registers of 0.839 and 0.363 ns, and latencies of 0.79 to 0.88 ns and 0.34 to 0.39 ns.
+The interface and the integration notes give 0.83 and 0.36 ns. Input hold and output setup against the ``pclk`` pin
+itself are not checked by any run.
