@@ -389,6 +389,24 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 433
      - 0 (0)
      - run 34's layout; mutants 26 of 30 and 18 of 20; workload 1,740, power 246.49 mW
+   * - splat_bank part_full20
+     - splat_bank
+     - whole sign-off on a new host, the partition rebuilt from committed files (1081ea8), PASS, the record included
+     - +0.099
+     - 0
+     - +0.064
+     - 0
+     - 0 (0)
+     - the same views, checksum for checksum; mutants 27 of 30 and 18 of 20; figures equal to part_full19's
+   * - shimla_ref run 34, top_full28
+     - shimla_ref
+     - whole sign-off on the same host, run 34 rebuilt from committed files (1081ea8), PASS, the record included
+     - +0.071 (sign-off)
+     - 0
+     - +0.061
+     - 433
+     - 0 (0)
+     - the same views, checksum for checksum; mutants 26 of 30 and 18 of 20; figures equal to top_full27's
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna
@@ -408,5 +426,7 @@ handoff_run34_d.txt. The whole sign-offs on the testbench held to the register m
 are in splat_bank_signoff_12.txt and shimla_ref_signoff_20.txt, and the hand-off manifest that names them in
 handoff_run34_e.txt. top_full26, which failed the record of power alone, is in shimla_ref_signoff_21.txt, and
 top_full27, the top's pass with every figure compared, in shimla_ref_signoff_22.txt with its hand-off manifest in
-handoff_run34_f.txt.
+handoff_run34_f.txt. part_full20 and top_full28, both levels rebuilt and signed off on a new host, are in
+splat_bank_signoff_13.txt and shimla_ref_signoff_23.txt, and the hand-off manifest that names them in
+handoff_run34_g.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.

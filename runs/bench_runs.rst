@@ -664,3 +664,39 @@ and throughput). These are the checks on the bench of b875338:
 - Throughput: the workload run's full-coverage page and the ``zero_misdirection`` page are each held within 1% of the
   register model's figure for that page, 1,740 and 1,569 dots a kilocycle, and ``make check-model`` holds those
   expected figures to the model's.
+
+Bench time on a new host
+------------------------
+
+At 1081ea8 the session's host was new, and both levels were rebuilt and signed off there (part_full20, top_full28).
+Neither sign-off's bench check noted a total over 40 s. From top_full28's build, one run after another on the idle
+host, each run's binary started by hand outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - reset_both
+     - sparse_extreme
+     - tables
+     - workload
+     - zero_misdirection
+     - all
+   * - first
+     - 0.6 s
+     - 6.1 s
+     - 1.5 s
+     - 11.2 s
+     - 2.8 s
+     - 22.3 s
+   * - second
+     - 0.5 s
+     - 5.1 s
+     - 1.4 s
+     - 9.1 s
+     - 3.7 s
+     - 19.9 s
+
+That is about twice the speed of the previous session's host (37.2 and 38.4 s at b875338) on the same testbench. The
+workload run printed 1,740 dots a kilocycle and BENCH PASS. The 40 s target still depends on the host (signoff/pending,
+bench-time).
