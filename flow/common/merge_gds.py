@@ -55,5 +55,9 @@ for cell in list(layout.top_cells()):
 top_cells = [cell.name for cell in layout.top_cells()]
 if top_cells != [top.name]:
     raise RuntimeError("more than one top cell: " + " ".join(top_cells))
-layout.write(out)
+# Without the build time in the headers, a rebuild from the same files gives the same bytes.
+save = pya.SaveLayoutOptions()
+save.set_format_from_filename(out)
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("wrote", out, "top", top.name)
