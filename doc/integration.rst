@@ -5,9 +5,10 @@ Shimla-REF goes into the chip as one hard block, ``shimla_ref``, of 3,401.28 x 2
 ``splat_bank`` partitions and all 28 SRAMs, so the chip places one macro and sees none of the partitions. Port and
 register behaviour is given in doc/interface.rst.
 
-Both levels give SIGNOFF PASS on run 34's layouts: the partition in part_full20 and the top in top_full28 on the
+Both levels give SIGNOFF PASS on run 34's layouts: the partition in part_full21 and the top in top_full29 on the
 testbench held to the register model, each rebuilt from committed files on a new host with the same views, checksum
-for checksum, as part_full19 and top_full27 before. Their hand-off manifest is runs/handoff_run34_g.txt. The README and ``signoff/pending`` hold the figures and the items still open. The kit's extra DRC rules, which the top's sign-off leaves out, pass on run 34's GDS in a run of their
+for checksum, as part_full19 and top_full27 before. Their hand-off manifest is runs/handoff_run34_h.txt, and a
+rebuild from the same commit gives the same GDS checksums. The README and ``signoff/pending`` hold the figures and the items still open. The kit's extra DRC rules, which the top's sign-off leaves out, pass on run 34's GDS in a run of their
 own (862 rules, no marker).
 
 Views

@@ -407,6 +407,24 @@ this file give each run's failing paths or report lines, diagnosis and fix.
      - 433
      - 0 (0)
      - the same views, checksum for checksum; mutants 26 of 30 and 18 of 20; figures equal to top_full27's
+   * - splat_bank part_full21
+     - splat_bank
+     - whole sign-off on the GDS merged without its build time (b68d073), PASS, the record included
+     - +0.099
+     - 0
+     - +0.064
+     - 0
+     - 0 (0)
+     - same layout and views; mutants 27 of 30 and 18 of 20; figures equal to part_full20's
+   * - shimla_ref run 34, top_full29
+     - shimla_ref
+     - whole sign-off on the GDS merged without its build time (b68d073), PASS, the record included
+     - +0.071 (sign-off)
+     - 0
+     - +0.061
+     - 433
+     - 0 (0)
+     - same layout and views; mutants 26 of 30 and 18 of 20; figures equal to top_full28's
 
 The top's runs 0 to 27 are in shimla_ref_layout.rst and the partition's sign-off runs in splat_bank_signoff_1.rst.
 The testbench's regrouping into five runs and the sign-offs on it are in bench_runs.rst, and the strict antenna
@@ -428,5 +446,6 @@ handoff_run34_e.txt. top_full26, which failed the record of power alone, is in s
 top_full27, the top's pass with every figure compared, in shimla_ref_signoff_22.txt with its hand-off manifest in
 handoff_run34_f.txt. part_full20 and top_full28, both levels rebuilt and signed off on a new host, are in
 splat_bank_signoff_13.txt and shimla_ref_signoff_23.txt, and the hand-off manifest that names them in
-handoff_run34_g.txt.
+handoff_run34_g.txt. part_full21 and top_full29, on the GDS that the merge now writes without its build time, are in
+splat_bank_signoff_14.txt and shimla_ref_signoff_24.txt, and their hand-off manifest in handoff_run34_h.txt.
 The top's overflow from run 6 on includes the clock tree's wire and counts against derated track capacity.
