@@ -276,17 +276,23 @@ below. Every other transfer ends without error.
 APB transfers
 -------------
 
-The slave starts a transfer when it sees ``apb_psel`` at 1, whether or not ``apb_penable`` is already 1, and hands it
-to the core through a request and acknowledge handshake. It holds ``apb_pready`` at 0 for at most 16 ``pclk`` cycles
-while the core acts, then raises it for one cycle with the response. The master holds address, data and direction
-until then, as APB requires. While the core is not READY the slave raises ``apb_pready`` with ``apb_pslverr`` at the
-first ``pclk`` edge after the one at which it sees ``apb_psel``. A transfer that is waiting for the core when READY
-falls ends with ``apb_pslverr``. The slave takes the core's answer one ``pclk`` edge after it sees the acknowledge,
-and only if READY is still 1 there. So a core reset that falls up to one ``pclk`` period after the core's answer ends
-the transfer with ``apb_pslverr``, and a later one leaves the core's own answer. A table write reaches its macro two
-``clk`` cycles after the core answers, so a write that ends without error has always been carried out. A write that
-ends with ``apb_pslverr`` because ``rst_n`` fell after the core took it may still have written its 64-bit macro word,
-which ``rst_n`` keeps.
+A transfer's first ``pclk`` edge is the first at which ``apb_psel`` is 1, whether or not ``apb_penable`` is already 1
+there. The slave hands the transfer to the core through a request and acknowledge handshake. It holds ``apb_pready``
+at 0 for at most 16 ``pclk`` cycles while the core acts, then raises it for one cycle with the response. The master
+holds address, data and direction until then, as APB requires.
+
+While the core is not READY the slave raises ``apb_pready`` with ``apb_pslverr`` at the transfer's second ``pclk``
+edge. A transfer that follows the previous one at once (``apb_psel`` held at 1) is answered at its third edge when the
+previous one was refused in this way, and within the 16-cycle bound otherwise. This is because the slave takes a new
+transfer only when it is idle, which is one edge after a refused transfer ends, or after a transfer that went to the
+core once the acknowledge has fallen again. The first transfer after ``presetn`` rises waits longer (see Resets).
+
+A transfer that is waiting for the core when READY falls ends with ``apb_pslverr``. The slave takes the core's answer
+one ``pclk`` edge after it sees the acknowledge, and only if READY is still 1 there. So a core reset that falls up to
+one ``pclk`` period after the core's answer ends the transfer with ``apb_pslverr``, and a later one leaves the core's
+own answer. A table write reaches its macro two ``clk`` cycles after the core answers, so a write that ends without
+error has always been carried out. A write that ends with ``apb_pslverr`` because ``rst_n`` fell after the core took
+it may still have written its 64-bit macro word, which ``rst_n`` keeps.
 
 Resets
 ------

@@ -665,6 +665,50 @@ and throughput). These are the checks on the bench of b875338:
   register model's figure for that page, 1,740 and 1,569 dots a kilocycle, and ``make check-model`` holds those
   expected figures to the model's.
 
+Probe: the edge of a refusal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface said that, while the core is not READY, the slave answers at the first ``pclk`` edge after the one at
+which it sees ``apb_psel``. Read at the ports, that is the transfer's second edge. A transfer that follows a refused
+one at once, with ``apb_psel`` held at 1, is answered at its third edge instead. The slave ends a transfer by going
+from RESPOND to RELEASE, and returns to IDLE one edge later once the acknowledge is 0. Only IDLE takes a new
+transfer, so the held ``apb_psel`` is taken at the new transfer's second edge and answered at its third. After a
+transfer that went to the core, RELEASE lasts until the acknowledge has crossed back. The extra edge breaks no APB
+rule and stays within the 16-cycle bound, so the RTL is unchanged and the interface now states both cases (APB
+transfers).
+
+To confirm the figures, a monitor bound into the testbench of ddebc4b, kept outside the repository, counted the edge
+at which each transfer ended in the five runs (seed 1). It took the ports' values at the falling ``pclk`` edge, which
+are those that the next rising edge samples. A transfer counts as refused at its start when it ends with
+``apb_pslverr`` and the slave never raised its request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - transfers
+     - answered at edge
+   * - refused at its start, after an idle ``pclk`` cycle
+     - 52
+     - 2
+   * - refused at its start, straight after a transfer refused at its start
+     - 1,591
+     - 3
+   * - refused at its start, begun while the slave's synchronizers settle after ``presetn``
+     - 5
+     - 6
+   * - served, straight after a transfer refused at its start
+     - 57
+     - 7 or 8
+   * - every other transfer
+     - 10,654
+     - 4 to 11
+
+No run refused a transfer at its start straight after a served transfer, so the RELEASE wait after the core's
+acknowledge is not counted for that case. The testbench itself checks each transfer's response and fails one that
+lasts over 2,000 cycles. It checks neither the answer edge nor the 16-cycle bound, which stands in the README's open
+items.
+
 Bench time on a new host
 ------------------------
 
